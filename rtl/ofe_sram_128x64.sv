@@ -1,0 +1,21 @@
+// Single-port SRAM wrapper, 128 x 64
+
+module ofe_sram_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]   address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
