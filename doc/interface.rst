@@ -5,7 +5,7 @@ This document gives everything that is seen at the ports of ``ofe_top`` and
 ``ofe_antenna``: the ports, the configuration packets, the status outputs,
 the output stream and the outcome wherever two requests can meet on one
 address or resource. The algorithms behind the data are in the
-specification, under "Arithmetic".
+specification, sections Rotator, FFT and Twiddle table.
 
 All transfers are sampled on the rising edge of their clock. A valid/ready
 transfer takes place in a cycle in which both valid and ready are high.
@@ -521,7 +521,7 @@ Macro read-during-write results
 
 The project's own models state the result of a read in the cycle of a
 write, although the design never uses it. In the single-port macros a write
-cycle leaves ``rd_out`` unchanged. In the two-port macros a read of the
+cycle leaves ``read_data`` unchanged. In the two-port macros a read of the
 address being written returns the old word.
 
 Resets

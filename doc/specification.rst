@@ -248,7 +248,8 @@ For each stage s = 1 to 12, with span D = 2^(12 - s), skip the stage when
 
 1. Butterfly. In each block of 2 D entries starting at b, for i from 0 to
    D - 1, replace x[b+i] and x[b+i+D] by R(x[b+i] + x[b+i+D]) and
-   R(x[b+i] - x[b+i+D]), for I and Q separately, with R(v) = (v + 1) >> 1.
+   R(x[b+i] - x[b+i+D]), for I and Q separately, with
+   R(v) = sat16((v + 1) >> 1). Only v = 65535 saturates.
 2. Trivial twiddle. Only when s is odd: in each block of 2 D entries, each
    entry at offset t with 3 D / 2 <= t < 2 D is multiplied by -j, that is
    (I, Q) becomes (Q, sat16(-I)).
@@ -269,7 +270,9 @@ leaves the entry unchanged. Otherwise, with e in units of W_4096 and
 which is a multiplication by cos(2 pi e / 4096) - j sin(2 pi e / 4096).
 After the 12 stages, x[t] holds subcarrier bitrev_L(t), and the values
 leave in the order t = 0 to N - 1. Every active butterfly halves its
-result, so the transform is scaled by 1 / N and cannot overflow.
+result, so the transform is scaled by 1 / N. Saturation acts only at full
+scale, in a butterfly whose inputs are 32767 and -32768 or in a twiddle
+product of magnitude above 32767.
 
 The first multiplier (after stage 2) reads T from the twiddle macro. The
 multipliers after stages 4, 6, 8 and 10 use W_1024, W_256, W_64 and W_16

@@ -1,0 +1,1 @@
+# Garrya-OFE reference model
