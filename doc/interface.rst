@@ -286,8 +286,10 @@ reserved bit set is ignored and sets flag 0.
 Numerology and layout words write a staged copy of the settings. A commit
 checks the staged copy and, if it is consistent, makes it active at the next
 frame start, in every unit at once. A commit with two carriers and a
-4,096-point carrier is rejected: the staged copy is kept, the active
-settings stay, and flag 6 is set. Staged settings can be written again at
+4,096-point carrier, or with no antenna enabled, is rejected: the staged
+copy is kept, the active settings stay, and flag 6 is set. An accepted
+commit takes a copy of the staged settings, so staged words written after
+it wait for the next commit. Staged settings can be written again at
 any time, and a later commit wins.
 
 Settings after core reset
@@ -434,12 +436,17 @@ All enabled antennas are aligned to their frame markers at every frame
 start, so every antenna's sample i of a frame leaves deskew in the same core
 cycle.
 
-The deskew window opens when the first enabled antenna holds a marker at
-the head of its deskew buffer. It closes when every enabled antenna holds
+The deskew window opens when the first enabled antenna comes to hold a
+marker at the head of its deskew buffer. While any enabled antenna is
+aligned, only an aligned antenna opens it, so a marker that arrives after a
+frame start waits for the next window and cannot end the frame of the
+others. It closes when every enabled antenna holds
 one, or 10 x (DESKEW_DEPTH - 8) + 5 core cycles after it opened. The
 antennas that hold a marker when it closes take part in the frame start.
 The frame start is the first sample tick after the window closes on which
-every taking part antenna holds at least 4 entries. On that tick each of
+every taking part antenna holds at least 4 entries. An antenna that stops
+holding before then no longer takes part, and with none left the window
+ends without a frame start. On that tick each of
 them reads its marker, and from then on reads one entry on each tick.
 
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the

@@ -348,7 +348,7 @@ def decode_config(word):
 
 
 def settings_consistent(settings):
-    return not (settings["two_carriers"] and 2 in settings["size"])
+    return not (settings["two_carriers"] and 2 in settings["size"]) and settings["enable"] != 0
 
 
 class Config:
