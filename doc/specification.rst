@@ -210,8 +210,11 @@ used in a circle. A symbol whose first sample finds the next slot not free
 is dropped whole and counted. The ring raises the ready flag of a carrier
 while one of its slots is ready, and gives a granted slot back as free
 after its last word is read. ``ring_abort`` returns the filling slots to
-free. A ring adopts a new layout at a frame start only when all its slots
-are free. Until then it drops every new symbol and counts it.
+free. After the frame start that activates a new layout, a ring
+adopts it in the first cycle in which all its slots are free, and until
+then drops every new symbol and counts it. A slot's carrier and size follow
+from its number and the layout, which cannot change while the slot is in
+use.
 
 Arbiter and FFT input
 ~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +329,8 @@ g:
 2. For i = 0 to 23, with A_i = round(atan(2^-i) x 2^32 / (2 pi)): if
    z >= 0 then x, y, z = x - (y >> i), y + (x >> i), z - A_i, else
    x, y, z = x + (y >> i), y - (x >> i), z + A_i.
-3. Tc[g] = (x x 32767 + 2^29) >> 30 and Ts[g] = (y x 32767 + 2^29) >> 30.
+3. Tc[g] = (x x 32767 + 2^29) >> 30 and Ts[g] = (y x 32767 + 2^29) >> 30,
+   with the product taken exactly (it needs 47 bits).
 
 The generator finishes within 32,768 core cycles after the core reset ends,
 and grants wait for it.
@@ -337,8 +341,11 @@ Output FIFO
 The FIFO holds 128 entries of 64 bits in the two 64x64 two-port macros,
 alternating between them. An entry holds ``out_iq``, ``out_index``,
 ``out_antenna``, ``out_carrier``, ``out_symbol``, ``out_frame``,
-``out_first``, ``out_last`` and ``out_marked``. The output port registers
-are driven by flip-flops, and ``out_ready`` goes straight into a flip-flop.
+``out_first``, ``out_last`` and ``out_marked``. The output ports are driven
+by flip-flops. ``out_ready`` passes one gate to the load enables of the
+output register and its valid and select flip-flops, since the next value
+must load in the cycle of a transfer. The almost-full flag is registered
+from the registered count, at 127 entries.
 
 Configuration and symbol control
 --------------------------------

@@ -1,0 +1,152 @@
+// Output FIFO
+
+module ofe_out_fifo (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        fft_valid,
+  input  logic [31:0] fft_iq,
+  input  logic [11:0] fft_index,
+  input  logic        fft_first,
+  input  logic        fft_last,
+  input  logic [17:0] fft_tag,
+  output logic        almost_full,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [31:0] out_iq,
+  output logic [11:0] out_index,
+  output logic [2:0]  out_antenna,
+  output logic        out_carrier,
+  output logic [10:0] out_symbol,
+  output logic [1:0]  out_frame,
+  output logic        out_first,
+  output logic        out_last,
+  output logic        out_marked
+);
+
+  localparam int ENTRIES = 128;
+  localparam int BANKS = 2;
+
+  // Stall one entry early
+  // The flag is registered from the registered count, so one more value can
+  // leave the FFT in the cycle before the stall reaches it. The FFT shows no
+  // output while stalled, and the input select and the ring readers stop
+  // with it, so nothing else is in flight.
+  localparam int THRESHOLD = ENTRIES - 1;
+
+  logic [63:0]            entry;
+  logic [6:0]             tail;
+  logic [6:0]             head;
+  logic [7:0]             used;
+  logic                   take;
+  logic [BANKS-1:0]       bank_write;
+  logic [BANKS-1:0]       bank_read;
+  logic [BANKS-1:0][63:0] bank_data;
+  logic [BANKS-1:0]       held;
+  logic [BANKS-1:0]       staged;
+  logic [BANKS-1:0]       load;
+  logic [BANKS-1:0][63:0] stage;
+  logic                   select;
+  logic                   deliver;
+  logic                   out_clk;
+
+  assign entry = {fft_iq, fft_index, fft_tag[17:15], fft_tag[14], fft_tag[13:3], fft_tag[2:1], fft_first, fft_last, fft_tag[0]};
+
+  // Write at the tail, alternating banks
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tail <= '0;
+    end else if (fft_valid) begin
+      tail <= tail + 7'd1;
+    end
+  end
+
+  // Read the head as soon as its bank has room behind it
+  // Each bank's output holds one read entry, and a stage register behind it
+  // holds one more, which covers the cycle that out_ready takes to reach the
+  // read decision.
+  assign take = used != 8'd0 && !(held[head[0]] && staged[head[0]]);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      head <= '0;
+      used <= '0;
+      almost_full <= 1'b0;
+    end else begin
+      if (take) begin
+        head <= head + 7'd1;
+      end
+      used <= used + {7'd0, fft_valid} - {7'd0, take};
+      almost_full <= used >= 8'(THRESHOLD);
+    end
+  end
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_bank
+    logic        stage_clk;
+    logic [63:0] stage_entry;
+
+    assign bank_write[k] = fft_valid && tail[0] == 1'(k);
+    assign bank_read[k] = take && head[0] == 1'(k);
+    assign load[k] = held[k] && !staged[k];
+
+    ofe_regfile_64x64 u_regfile (
+      .clk           (core_clk),
+      .write         (bank_write[k]),
+      .write_address (tail[6:1]),
+      .write_data    (entry),
+      .read          (bank_read[k]),
+      .read_address  (head[6:1]),
+      .read_data     (bank_data[k])
+    );
+
+    ofe_clock_gate u_stage_gate (
+      .clk         (core_clk),
+      .enable      (load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_entry <= bank_data[k];
+    end
+
+    assign stage[k] = stage_entry;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        held[k] <= 1'b0;
+        staged[k] <= 1'b0;
+      end else begin
+        held[k] <= bank_read[k] || (held[k] && !load[k]);
+        staged[k] <= load[k] || (staged[k] && !(deliver && select == 1'(k)));
+      end
+    end
+  end
+
+  // Output registers
+  // out_ready only enables these registers, since a transfer must be
+  // followed by the next value in the very next cycle.
+  assign deliver = (out_ready || !out_valid) && staged[select];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      out_valid <= 1'b0;
+      select <= 1'b0;
+    end else begin
+      out_valid <= staged[select] || (out_valid && !out_ready);
+      select <= select ^ deliver;
+    end
+  end
+
+  ofe_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (deliver),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    {out_iq, out_index, out_antenna, out_carrier, out_symbol, out_frame, out_first, out_last, out_marked} <= stage[select];
+  end
+
+endmodule
