@@ -195,6 +195,9 @@ that ends in a carrier number exists for carriers 0 and 1.
    * - ``align_ready``
      - out
      - Holding, with at least 4 entries
+   * - ``align_deep``
+     - out
+     - Holding, with at least DESKEW_DEPTH - 4 entries
    * - ``sym_two_carriers``
      - in
      - Active layout has two carriers
@@ -441,7 +444,11 @@ marker at the head of its deskew buffer. While any enabled antenna is
 aligned, only an aligned antenna opens it, so a marker that arrives after a
 frame start waits for the next window and cannot end the frame of the
 others. It closes when every enabled antenna holds
-one, or 10 x (DESKEW_DEPTH - 8) + 5 core cycles after it opened. The
+one, or 10 x (DESKEW_DEPTH - 8) + 5 core cycles after it opened, or as soon
+as an aligned antenna holds DESKEW_DEPTH - 4 entries. The last rule keeps a
+missing antenna from adding its wait to the other buffers at every frame:
+their latency grows once, to at most DESKEW_DEPTH - 4 entries, and stays
+there. The
 antennas that hold a marker when it closes take part in the frame start.
 The frame start is the first sample tick after the window closes on which
 every taking part antenna holds at least 4 entries. An antenna that stops
@@ -450,7 +457,10 @@ ends without a frame start. On that tick each of
 them reads its marker, and from then on reads one entry on each tick.
 
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the
-arrival times of the markers at the pins. An antenna whose marker arrives
+arrival times of the markers at the pins. This holds at the first alignment. An
+antenna that rejoins aligned antennas is taken if its marker arrives before
+their buffers hold DESKEW_DEPTH - 4 entries, so the tolerance for a rejoin
+is the headroom that their latency leaves. An antenna whose marker arrives
 one lane cycle or more beyond the tolerance is left out, shown as not
 aligned, sets flag 5, and tries again at the next frame.
 

@@ -15,6 +15,7 @@ module ofe_deskew
   input  logic        align_enable,
   output logic        align_holding,
   output logic        align_ready,
+  output logic        align_deep,
   output logic        status_aligned,
   output logic        status_lost,
   output logic        read_valid,
@@ -27,6 +28,7 @@ module ofe_deskew
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(DESKEW_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DESKEW_DEPTH);
   localparam logic [COUNT_WIDTH-1:0] READY_COUNT = COUNT_WIDTH'(RELEASE_MARGIN);
+  localparam logic [COUNT_WIDTH-1:0] DEEP_COUNT = COUNT_WIDTH'(DESKEW_DEPTH - RELEASE_MARGIN);
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
@@ -144,6 +146,7 @@ module ofe_deskew
       read_index <= '0;
       align_holding <= 1'b0;
       align_ready <= 1'b0;
+      align_deep <= 1'b0;
       status_aligned <= 1'b0;
       status_lost <= 1'b0;
       read_valid <= 1'b0;
@@ -163,6 +166,7 @@ module ofe_deskew
       end
       align_holding <= state_next == HOLD;
       align_ready <= ready_next;
+      align_deep <= state_next == HOLD && count >= DEEP_COUNT;
       status_aligned <= aligned_next;
       status_lost <= lose && status_aligned;
       read_valid <= read_now;

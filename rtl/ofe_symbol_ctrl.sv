@@ -17,6 +17,7 @@ module ofe_symbol_ctrl
   input  logic [5:0]  half_symbols_c1,
   input  logic [7:0]  align_holding,
   input  logic [7:0]  align_ready,
+  input  logic [7:0]  align_deep,
   input  logic [7:0]  aligned,
   output logic        align_tick,
   output logic        align_frame_start,
@@ -135,9 +136,12 @@ module ofe_symbol_ctrl
   end
 
   // Close it when every enabled antenna holds or on timeout
+  // Close it early when an aligned antenna runs out of room, since each wait
+  // for a missing antenna would otherwise add to the buffers of the others.
   assign window_closing = (window_opening || window_state == WINDOW_OPEN)
                        && ((antenna_enable & ~align_holding) == '0
-                           || (window_state == WINDOW_OPEN && window_count == WINDOW_WIDTH'(WINDOW_CYCLES)));
+                           || (window_state == WINDOW_OPEN && window_count == WINDOW_WIDTH'(WINDOW_CYCLES))
+                           || (window_state == WINDOW_OPEN && (align_deep & aligned & antenna_enable) != '0));
 
   // Start the frame once every participant is ready
   // The tick right after the closing cycle counts, so the participants are

@@ -108,6 +108,7 @@ module ofe_top
   logic [7:0]             align_release;
   logic [7:0]             align_holding;
   logic [7:0]             align_ready;
+  logic [7:0]             align_deep;
   logic [1:0]             frame;
   logic [15:0]            sym_phase_c0;
   logic [15:0]            sym_phase_c1;
@@ -234,6 +235,7 @@ module ofe_top
     .half_symbols_c1    (half_symbols_c1),
     .align_holding      (align_holding),
     .align_ready        (align_ready),
+    .align_deep         (align_deep),
     .aligned            (status_aligned),
     .align_tick         (align_tick),
     .align_frame_start  (align_frame_start),
@@ -270,6 +272,7 @@ module ofe_top
     .align_enable        (antenna_enable[0]),
     .align_holding       (align_holding[0]),
     .align_ready         (align_ready[0]),
+    .align_deep          (align_deep[0]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -313,6 +316,7 @@ module ofe_top
     .align_enable        (antenna_enable[1]),
     .align_holding       (align_holding[1]),
     .align_ready         (align_ready[1]),
+    .align_deep          (align_deep[1]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -356,6 +360,7 @@ module ofe_top
     .align_enable        (antenna_enable[2]),
     .align_holding       (align_holding[2]),
     .align_ready         (align_ready[2]),
+    .align_deep          (align_deep[2]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -399,6 +404,7 @@ module ofe_top
     .align_enable        (antenna_enable[3]),
     .align_holding       (align_holding[3]),
     .align_ready         (align_ready[3]),
+    .align_deep          (align_deep[3]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -442,6 +448,7 @@ module ofe_top
     .align_enable        (antenna_enable[4]),
     .align_holding       (align_holding[4]),
     .align_ready         (align_ready[4]),
+    .align_deep          (align_deep[4]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -485,6 +492,7 @@ module ofe_top
     .align_enable        (antenna_enable[5]),
     .align_holding       (align_holding[5]),
     .align_ready         (align_ready[5]),
+    .align_deep          (align_deep[5]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -528,6 +536,7 @@ module ofe_top
     .align_enable        (antenna_enable[6]),
     .align_holding       (align_holding[6]),
     .align_ready         (align_ready[6]),
+    .align_deep          (align_deep[6]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),
@@ -571,6 +580,7 @@ module ofe_top
     .align_enable        (antenna_enable[7]),
     .align_holding       (align_holding[7]),
     .align_ready         (align_ready[7]),
+    .align_deep          (align_deep[7]),
     .sym_two_carriers    (two_carriers),
     .sym_size_c0         (size_c0),
     .sym_size_c1         (size_c1),

@@ -110,6 +110,7 @@ module ofe_control_tb;
     .half_symbols_c1    (half_symbols_c1),
     .align_holding      (align_holding),
     .align_ready        (align_ready),
+    .align_deep         (8'h00),
     .aligned            (aligned),
     .align_tick         (align_tick),
     .align_frame_start  (align_frame_start),
