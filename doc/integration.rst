@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+These notes are for the engineer who places ``ofe_top`` in the radio-unit
+SoC. The function is in the specification and everything at the ports in
+the interface document.
+
+Clocks
+------
+
+``core_clk`` comes from the radio unit's PLL at 1228.8 MHz. The eight lane
+clocks come from the PHY and must be frequency-locked to ``core_clk`` at
+exactly one tenth. Their phases are free and may drift, since every
+crossing is built for unrelated clocks. Each lane clock tree inside the
+block is balanced against 600 ps of insertion, so that you can balance the
+PHY's launch against it. ``scan_clk`` is used only with ``scan_mode`` high.
+
+Resets
+------
+
+Apply ``core_rst_n`` for at least 64 core cycles with every lane clock
+running. A lane whose clock is stopped clears its lane side when its clock
+returns, so the PHY should hold ``laneN_rst_n`` low for at least 4 lane
+cycles whenever it relocks. A lane reset disturbs only its own antenna,
+which rejoins at a later frame start.
+
+Bring-up sequence
+-----------------
+
+1. Release ``core_rst_n``. ``cfg_ready`` rises within 6 core cycles. The
+   settings are the reset values of the interface document: one 4,096-point
+   carrier at 30 kHz on all eight antennas.
+2. Write the numerology and layout words you need, then one commit. The
+   settings apply at the next frame start.
+3. Keep each carrier's phase queue filled ahead of its symbols. An entry
+   must be written before the cyclic prefix of its symbol starts. A symbol
+   that finds no entry leaves with ``out_marked`` set.
+4. Send frames on the lanes. The first frame start comes once every enabled
+   antenna holds its marker, or once the deskew window closes without the
+   missing ones.
+5. Watch ``cfg_aligned`` and ``cfg_flags``. Clear the flags with the clear
+   status packet.
+
+Disable antennas that have no lane in the layout word, because an enabled
+antenna that never delivers a marker raises flag 5 at every frame start and
+raises the deskew latency of the others to DESKEW_DEPTH - 4 entries.
+
+Output stream
+-------------
+
+``out_ready`` may be held low for any time. While it is low the FFT stops
+and the rings fill. A ring holds at most one symbol period of data before it
+starts to drop whole symbols, which it counts in ``cfg_drop_count``.
+
+Pins and floorplan
+------------------
+
+The lane and output pins lie on the south edge in the neighbours' order,
+the configuration, clock, reset and test pins on the north edge. The pin
+order files of the flow give the order. The outline is fixed at RTL freeze,
+and until then it may still change.
+
+Hand-off views
+--------------
+
+The Makefile builds the partition and the top, and writes their netlists,
+LEF, Liberty per corner, SPEF, SDC per mode and GDS under ``build/``. Read
+the README for what is built so far and what is still open.
