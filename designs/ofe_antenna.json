@@ -48,6 +48,7 @@
       "rtl/ofe_fft_flop_delay.sv",
       "rtl/ofe_fft_generator.sv",
       "rtl/ofe_fft_input.sv",
+      "rtl/ofe_feed_register.sv",
       "rtl/ofe_fft_multiplier.sv",
       "rtl/ofe_fft_sram_delay.sv",
       "rtl/ofe_fft_stage.sv",
@@ -81,7 +82,9 @@
       "+test=config",
       "+test=backpressure",
       "+test=lanes",
-      "+test=resets"
+      "+test=resets",
+      "+test=silence",
+      "+test=searches"
     ]
   },
   "spec": "doc/specification.rst",

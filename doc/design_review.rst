@@ -72,7 +72,7 @@ Plan review
        alignment on underflow, overflow or reset, and rejoins at a later
        frame start. The deskew window runs again at every frame start.
      - Lane reset run (stop and restart, late lock), skew-limit run at
-       exactly 24 lane cycles (aligned) and 25 (left out).
+       exactly DESKEW_DEPTH - 8 lane cycles (aligned) and one more (left out).
    * - R7
      - Back-pressure longer than 13,952 core cycles lets the writer
        overwrite a waiting symbol.

@@ -111,7 +111,11 @@ Deskew and alignment
 
 The deskew buffer is a FIFO of ``DESKEW_DEPTH`` entries of 34 bits, written
 at the elastic buffer's pace. ``DESKEW_DEPTH`` is a parameter of
-``ofe_pkg``, 32 by default, and may be set from 16 to 48. Each antenna is in
+``ofe_pkg`` and may be set from 16 to 48. It is 48, the setting that
+brings the partition nearest its planned 24,000 cells: at 32 the first
+synthesis gave 17,557 cells, of which the deskew buffer took 3,522, so the
+partition stays below the plan at every allowed depth. The skew tolerance is
+then 40 lane cycles. Each antenna is in
 one of three states.
 
 .. list-table::

@@ -70,7 +70,10 @@ module ofe_deskew
   // Decide the read on this cycle
   assign release_now = align_frame_start && align_release && state == HOLD;
   assign tick_read = align_tick && state == READ;
-  assign reach_marker = tick_read && !empty && head_marker;
+  // Stop at a marker as soon as it reaches the head, not at the next tick, so
+  // that the frame start can come on that tick and no tick goes unread. The
+  // head bit is stale in the cycle after a read, hence the guard.
+  assign reach_marker = state == READ && !empty && head_marker && !read_valid;
   assign underflow = tick_read && empty;
   assign read_request = release_now || (tick_read && !empty && !head_marker);
 

@@ -3,7 +3,7 @@
 package ofe_pkg;
 
   // deskew buffer depth, 16 to 48
-  localparam int DESKEW_DEPTH = 32;
+  localparam int DESKEW_DEPTH = 48;
 
   // antennas and carriers
   localparam int ANTENNAS = 8;

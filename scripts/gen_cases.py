@@ -4,6 +4,7 @@
 import copy
 import hashlib
 import heapq
+import math
 import random
 import re
 import sys
@@ -38,6 +39,7 @@ EVENT_CORE_ASSERT = 1
 EVENT_CORE_RELEASE = 2
 EVENT_LANE_ASSERT = 3
 EVENT_LANE_RELEASE = 4
+SHOW_WINDOWS = False
 EVENT_READY = 5
 
 READY_LOW = 0
@@ -86,6 +88,8 @@ def deskew_depth():
 DEPTH = deskew_depth()
 TOLERANCE = DEPTH - 8
 WINDOW = TICK * TOLERANCE + 5
+RELEASE = 4
+SHOW_WINDOWS = False
 
 
 # Configuration words
@@ -225,6 +229,7 @@ class Run:
         self.lane_resets = []
         self.outages = []
         self.phase_policy = {}
+        self.stale_entries = {}
         self.first_entry_delay = 300
         self.carriers = (0,)
         self.ready_percent = 85
@@ -300,6 +305,7 @@ class Run:
         self.lookups = {}
         self.frames = {}
         self.aligned_changes = []
+        self.losses = []
         self.clears = []
         self.config = None
         self.epoch = -1
@@ -330,6 +336,8 @@ class Run:
                 aligned = set()
                 previous = None
                 frame_counter = 0
+                # sample ticks fall 3 cycles after the core reset's release, modulo 10
+                self.grid = (math.ceil(end) + 3) % TICK
                 for carrier in self.carriers:
                     self.schedule_word(end + self.first_entry_delay,
                                        phase_word(carrier, 0, 0, self.phase_of(carrier, label, 0)))
@@ -361,24 +369,23 @@ class Run:
             self.advance(min(holds.values()))
             enable = self.config.active["enable"]
             holds = {n: hold for n, hold in holds.items() if (enable >> n) & 1}
-            participants = ofe_model.release_window(holds, enable, DEPTH)
-            opened = min(holds.values())
-            self.window_guard(label, holds, aligned, opened)
-
-            everyone = all((enable >> n) & 1 == 0 or n in participants for n in range(ANTENNAS))
-            closed = max(holds[n] for n in participants) if everyone else opened + WINDOW
-            start = max([closed] + [marks[n][0] + LATENCY + 4 * TICK for n in participants if n not in aligned])
-            start += 6
+            participants, start, overflows = self.release(label, holds, marks, aligned, enable)
 
             # frame start
             self.advance(start)
             self.config.frame_start()
             settings = copy.deepcopy(self.config.active)
+            for n, when in overflows.items():
+                if n in aligned:
+                    self.flag_events.append((when, 5))
+                    self.aligned_changes.append((when, n, False))
+                    self.losses.append((n, when))
             for n in range(ANTENNAS):
                 if (enable >> n) & 1 and n not in participants:
                     self.flag_events.append((start, 5))
-                    if n in aligned:
+                    if n in aligned and n not in overflows:
                         self.aligned_changes.append((start, n, False))
+                        self.losses.append((n, start))
             counted = {holds[n] for n in participants if n in aligned}
             if len(counted) > 1:
                 self.flag_events.append((start, 7))
@@ -394,8 +401,11 @@ class Run:
                                   "index": {n: index for n, (_, index) in marks.items()}}
             length = 0
             for n, (_, index) in marks.items():
-                later = [other for _, _, other in self.lanes[n].markers if other > index]
-                length = max(length, (min(later) if later else len(self.lanes[n].delivered)) - index)
+                following = [other for mark, _, other in self.lanes[n].markers if mark == next_label]
+                if next_label is None:
+                    length = max(length, len(self.lanes[n].delivered) - index)
+                elif following:
+                    length = max(length, following[0] - index)
             self.plan_searches(label, next_label, start, settings, frame_number, length)
             previous = {"start": start, "index": {n: index for n, (_, index) in marks.items()}}
 
@@ -421,21 +431,63 @@ class Run:
         times = [start for lane, start, _ in self.lane_resets + self.outages if lane == n and after < start < before]
         return min(times) if times else None
 
-    def window_guard(self, label, holds, aligned, opened):
-        # A decision within a few cycles of the window edge is only trusted
-        # between lanes of one phase, whose crossing latency is the same.
-        for n, hold in holds.items():
-            distance = abs(hold - opened - WINDOW)
-            if distance < (2 if (label, n) in self.exact_window else 8):
-                raise ValueError("%s: lane %d of frame %d at the window edge" % (self.name, n, label))
+    def release(self, label, holds, marks, aligned, enable):
+        # Entry k of a holding lane (its marker is entry 0) is written this
+        # long after the sample's capture, and a lane overflows on the write
+        # after DEPTH entries.
+        def written(n, k):
+            lane = self.lanes[n]
+            index = marks[n][1] + k
+            return lane.delivered[index][0] + LATENCY if index < len(lane.delivered) else float("inf")
 
-        # A searching lane that holds far ahead of the aligned lanes would
-        # open a window of its own, which the specification leaves open.
-        counted = [holds[n] for n in holds if n in aligned]
-        if counted:
-            for n, hold in holds.items():
-                if n not in aligned and hold < min(counted) - WINDOW + 30:
-                    raise ValueError("%s: lane %d of frame %d holds ahead of the aligned lanes" % (self.name, n, label))
+        overflow = {n: written(n, DEPTH) for n in holds}
+
+        # Only aligned lanes open the window while any is aligned, and it
+        # closes when every enabled lane holds, on time-out, or when an
+        # aligned lane holds DEPTH - 4 entries.
+        openers = [n for n in holds if n in aligned] or list(holds)
+        opened = min(holds[n] for n in openers)
+        closes = {"timeout": opened + WINDOW + 1}
+        deep = [max(holds[n], written(n, DEPTH - RELEASE - 1) + 2) for n in holds if n in aligned]
+        if deep:
+            closes["deep"] = min(deep)
+        last = max(holds.values())
+        if all((enable >> n) & 1 == 0 or (n in holds and overflow[n] > last) for n in range(ANTENNAS)):
+            closes["everyone"] = last
+        reason = min(closes, key=closes.get)
+        closed = max(opened, closes[reason])
+
+        # Decisions close to an edge are only trusted between lanes of one
+        # phase, whose crossing latency is the same.
+        edges = [opened + WINDOW] + ([closed] if reason == "deep" else [])
+        for n, hold in holds.items():
+            for edge in edges:
+                if hold != edge and abs(hold - edge) < (2 if (label, n) in self.exact_window else 8):
+                    raise ValueError("%s: lane %d of frame %d at the window edge" % (self.name, n, label))
+            if abs(overflow[n] - closed) < 12:
+                raise ValueError("%s: lane %d of frame %d overflows as the window closes" % (self.name, n, label))
+
+        # The frame start is the first tick after the close on which every
+        # lane taking part holds RELEASE entries. A lane that overflows
+        # before then no longer takes part.
+        participants = {n for n, hold in holds.items() if hold <= closed and overflow[n] > closed}
+        while True:
+            earliest = max([closed + 1] + [written(n, RELEASE - 1) + 3 for n in participants])
+            start = math.ceil((earliest - self.grid) / TICK) * TICK + self.grid
+            dropped = {n for n in participants if overflow[n] <= start}
+            if not dropped:
+                break
+            participants -= dropped
+        if not participants:
+            raise ValueError("%s: no lane takes part in frame %d" % (self.name, label))
+        for n in holds:
+            if abs(overflow[n] - start) < 6:
+                raise ValueError("%s: lane %d of frame %d overflows at the frame start" % (self.name, n, label))
+        if SHOW_WINDOWS:
+            counts = " ".join("%d:%d" % (n, sum(written(n, k) <= start for k in range(DEPTH + 1))) for n in sorted(holds))
+            print("%-12s frame %d closes on %s at %.0f, starts at %.0f (earliest %.0f), entries %s"
+                  % (self.name, label, reason, closed, start, earliest, counts), flush=True)
+        return participants, start, {n: when for n, when in overflow.items() if when <= start}
 
     def schedule_word(self, time_cycles, word):
         for start, end in self.core_resets:
@@ -477,6 +529,8 @@ class Run:
                     continue
                 policy = self.phase_policy.get((carrier, label, j), "normal")
                 word = phase_word(carrier, frame_number, j, self.phase_of(carrier, label, j))
+                for k in range(self.stale_entries.get((carrier, label, j), 0)):
+                    plan(searches[j - 1] + 200 + k, phase_word(carrier, frame_number, j - 1, self.phase_of(carrier, label, 100 + k)))
                 if policy == "normal":
                     plan(searches[j - 1] + 500, word)
                 elif policy == "late":
@@ -548,10 +602,12 @@ class Run:
                 last = min(later) if later else len(lane.delivered)
                 samples = [(i, q, tag) for _, i, q, tag in lane.delivered[first:last]]
                 disturbance = self.disturbance(n, frame["start"], end_time)
+                lost = min([when for lane_lost, when in self.losses if lane_lost == n and frame["start"] < when <= end_time],
+                           default=None)
                 for symbol in ofe_model.schedule(samples, frame["settings"]):
-                    self.add_symbol(label, frame, n, symbol, disturbance, reset)
+                    self.add_symbol(label, frame, n, symbol, disturbance, reset, lost)
 
-    def add_symbol(self, label, frame, n, symbol, disturbance, reset):
+    def add_symbol(self, label, frame, n, symbol, disturbance, reset, lost=None):
         settings = frame["settings"]
         carrier = symbol["carrier"]
         j = symbol["symbol"]
@@ -569,6 +625,11 @@ class Run:
             grade = OPTIONAL
         if disturbance is not None and ready > disturbance - 300:
             grade = OPTIONAL if ready < disturbance + 600 else ABSENT
+
+        # A lane lost at a frame start or by overflow stops reading at a
+        # known tick, so only the symbol read across it is in doubt.
+        if lost is not None and ready - 60 > lost - 2 * TICK:
+            grade = OPTIONAL if ready - 60 < lost + TICK and grade != ABSENT else ABSENT
         if reset is not None:
             if ready > reset - 50:
                 grade = ABSENT
@@ -1002,8 +1063,15 @@ def lanes():
         else:
             lane.stream(frame, label=2)
         lane.stream(frame, label=3)
-        lane.stream(800, label=4)
-    start = [run.marker_time(label) for label in range(5)]
+        if lane.index == 0:
+            # clock stops for 100 lane cycles two samples after the marker
+            lane.stream(3, label=4)
+            lane.stop_clock(100, 100)
+            lane.stream(frame - 103)
+        else:
+            lane.stream(frame, label=4)
+        lane.stream(800, label=5)
+    start = [run.marker_time(label) for label in range(6)]
 
     # Lanes 0 to 3 are reset one at a time in frame 1, lanes 6 and 7 in
     # frame 2, while out_ready is low and earlier symbols wait in the rings.
@@ -1014,7 +1082,7 @@ def lanes():
             when = start[label] + TICK * frame * (0.15 + 0.6 * (k + 4 - len(lanes_reset)) / 4) + run.rng.uniform(0, 10)
             run.lane_reset(1 << n, when, TICK * run.rng.randrange(5, 13))
     run.ready_percent = 100
-    run.required_labels = {0, 1, 2, 3}
+    run.required_labels = {0, 1, 2, 3, 4}
     run.check(start[1] - 1000)
     run.check(start[2] - 1000)
     run.word(round(start[2]) - 800, CLEAR)
@@ -1022,6 +1090,13 @@ def lanes():
     run.check(start[3] - 1000)
     run.word(round(start[3]) - 800, CLEAR)
     run.check(start[3] + 2000)
+
+    # Lane 0 holds three entries while its clock is stopped, so the frame
+    # start of frame 4 waits for it and the other antennas overflow while
+    # they hold. Lane 0 alone is taken, and the others rejoin at frame 5.
+    run.check(start[4] + 2500)
+    run.word(round(start[4]) + 3000, CLEAR)
+    run.check(start[5] + 2000)
     return run
 
 
@@ -1096,11 +1171,109 @@ def resets():
     return run
 
 
-RUNS = [workload, align, carriers, config, backpressure, lanes, resets]
+def silence():
+    run = Run("silence", 808)
+    run.make_pool(16384)
+    run.word(150, numerology_word(0, ONE_1024))
+    run.word(152, COMMIT)
+    for lane in run.lanes:
+        lane.offset[0] = 1409 * lane.index
+
+    # Each antenna in turn holds its marker first with no antenna aligned,
+    # and the others come three lane cycles beyond the tolerance. Only the
+    # first is taken. Every lane is then reset, so the next round starts
+    # again with no antenna aligned.
+    rounds = ANTENNAS
+    base = 1300
+    late = TICK * (TOLERANCE + 3)
+    check_at = WINDOW + 350
+    reset_at = check_at + 310
+    period = reset_at + 150
+    times = [[base + period * r + (0 if n == r else late) for r in range(rounds)] for n in range(ANTENNAS)]
+    first = base + period * rounds + 300
+    for lane in run.lanes:
+        marks = [lane.marker_cycle(t) for t in times[lane.index]] + [lane.marker_cycle(first + TICK * run.rng.randrange(3))]
+        lane.idle(marks[0] - 40 - lane.cycle)
+        lane.position[0] = -40
+        lane.stream(40)
+        for r in range(rounds):
+            lane.stream(marks[r + 1] - marks[r], label=r)
+    for r in range(rounds):
+        start = base + period * r
+        run.check(start + check_at)
+        run.lane_reset(0xFF, start + reset_at, 4 * TICK)
+    run.word(first - 300, CLEAR)
+
+    # Lane 2 stops delivering and lane 6 delivers without markers for frames
+    # 9 to 11. Lane 5 delivers no marker in frame 9, and its marker of frame
+    # 10 comes 60 lane cycles early, so its buffer overflows while it holds.
+    # All three return 10 lane cycles behind the others and rejoin.
+    frame = frame_length(ONE_1024, 1)
+    tail = 900
+    for lane in run.lanes:
+        n = lane.index
+        lane.stream(frame + (60 if n == 2 else 0), label=rounds)
+        if n == 2:
+            lane.gap(3 * frame - 80, 3 * frame - 80)
+            lane.stream(30)
+        elif n == 6:
+            lane.stream(3 * frame + 10)
+        elif n == 5:
+            lane.stream(frame - 60)
+            lane.stream(frame + 70, label=rounds + 2)
+            lane.stream(frame, label=rounds + 3)
+        else:
+            for label in range(rounds + 1, rounds + 4):
+                lane.stream(frame, label=label)
+        lane.stream(frame + tail - (10 if n in (2, 5, 6) else 0), label=rounds + 4)
+
+    start = [run.marker_time(label) for label in range(rounds, rounds + 5)]
+    for k in range(5):
+        run.check(start[k] + 2500)
+        run.word(round(start[k]) + 3000, CLEAR)
+    # Frame 12 has no closing marker, so its later symbols are optional.
+    run.required_labels = set(range(rounds, rounds + 5))
+    run.classifier = lambda n, label, carrier, j, grade: OPTIONAL if j > 0 and grade != ABSENT else grade
+    run.ready_percent = 100
+    return run
+
+
+def searches():
+    # Carrier 1 starts its symbol 1 one sample before carrier 0 does, and its
+    # search first pops 6 stale entries, so carrier 0's search waits. Four
+    # antennas are enabled to keep the run short, and the other lanes idle.
+    run = Run("searches", 1010)
+    run.make_pool(12288)
+    run.carriers = (0, 1)
+    run.word(150, numerology_word(0, TWO_1024))
+    run.word(151, numerology_word(1, (0, 72, 31, 28)))
+    run.word(152, layout_word(0x5A, True))
+    run.word(153, COMMIT)
+    run.stale_entries[(1, 0, 1)] = 6
+    frame = 2 * frame_length(TWO_1024, 2)
+    for n in range(ANTENNAS):
+        lane = run.lanes[n]
+        if not (0x5A >> n) & 1:
+            continue
+        lane.offset = [1523 * n, 1523 * n + 7000]
+        run.lead_in(lane, 1400 + TICK * run.rng.randrange(3), 0)
+        lane.stream_two(frame, label=0)
+        lane.stream_two(1600, label=1)
+    run.required_labels = {0}
+    run.ready_percent = 90
+    run.check(run.marker_time(0) + 3000)
+    run.word(round(run.marker_time(0)) + 3500, CLEAR)
+    run.check(run.marker_time(1) - 1000)
+    return run
+
+
+RUNS = [workload, align, carriers, config, backpressure, lanes, resets, silence, searches]
 
 
 def main():
-    chosen = sys.argv[1:]
+    global SHOW_WINDOWS
+    SHOW_WINDOWS = "--windows" in sys.argv[1:]
+    chosen = [name for name in sys.argv[1:] if not name.startswith("--")]
     started = time.time()
     for make in RUNS:
         if chosen and make.__name__ not in chosen:
