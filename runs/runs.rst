@@ -1,0 +1,54 @@
+Runs
+====
+
+Every figure below names the commit of the sources it was made from. Timing
+is at the slow corner with 5% OCV and the SDC's uncertainty, with ideal
+clocks before the clock tree. Macro timing rests on the fake SRAMs'
+typical-only views, so every top-level figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - place-1
+     - 4ca3abd
+     - ofe_antenna (depth 32)
+     - placement
+     - +74.5
+     - 0
+     - +10.7
+     - not run
+     - not run
+     - 2,586
+   * - place-2
+     - ee59dc3 RTL less the broadcast registers
+     - ofe_antenna (depth 48)
+     - placement
+     - +17.1
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - 2,953
+   * - place-3
+     - e28f621
+     - ofe_top
+     - placement
+     - -439.8
+     - -317,437
+     - -358.4
+     - not run
+     - not run
+     - 17,395 (and 135,338 of macros)
+
+Records of the runs that decided something are in the .rst files beside
+this table.
