@@ -3,7 +3,8 @@ Design review
 
 The architecture plan was reviewed against the requirements before any
 design work, by reading concrete cases through it step by step. A second
-reading found six more cases. Each row gives the failing case, its
+reading found six more cases, and the unit and top-level benches four more
+(S7 to S10). Each row gives the failing case, its
 severity, the fix in the specification or the reason for none, and the
 bench run or implementation run that covers it. Bench runs are named by
 their plusargs in the top's design file.
@@ -28,8 +29,8 @@ Plan review
      - Every symbol passes all twelve stages. Unused stages are plain
        delays with their butterflies off, so the latency is the same for
        every size.
-     - Two-carrier run, 2,048 and 1,024 points back to back in both
-       orders, every value checked bit for bit.
+     - Run carriers, 2,048 and 1,024 points back to back in both orders,
+       every value checked bit for bit.
    * - R2
      - The twiddle macro holds random data after reset, and one port
        cannot feed five multipliers.
@@ -37,8 +38,8 @@ Plan review
      - A generator writes the table after every core reset and grants
        wait for it. The four later multipliers use constant tables in
        logic.
-     - The first symbol after reset checked in every run, core reset run,
-       gate simulation from random and all-ones starts.
+     - The first symbol after reset checked in every run, run resets.
+       Gate simulation from random and all-ones starts is not run yet.
    * - R3
      - 16 entries per carrier cannot hold a subframe of CP and phase
        values (28 or 56 symbols).
@@ -46,15 +47,16 @@ Plan review
      - CP length follows from the numerology and the symbol counter. The
        table holds a 16-entry phase queue per carrier, refilled one entry
        per symbol, and an empty queue marks the symbol.
-     - Subframe run with the long CP on symbols 0 and 14, configuration
-       run with a late phase entry.
+     - Run align checks the long CP on symbols 0 and 2 of frames with 2
+       symbols per half subframe (a whole 30 kHz subframe does not fit
+       the bench's time budget), run config a late phase entry.
    * - R4
      - The kit's fakeregfile model ORs each write into the old word.
      - Medium
      - The project's own model of every macro type, with the
        read-during-write result stated in the interface document.
-     - Configuration run rewrites a queue entry with a value of fewer
-       ones, gate simulation from all ones.
+     - Run config rewrites all-ones queue entries with values of fewer
+       ones. Gate simulation from all ones is not run yet.
    * - R5
      - A lane reset alone clears the Gray write pointer from 6 to 0, and
        the core side sees 10 entries or reads one twice.
@@ -62,8 +64,8 @@ Plan review
      - The elastic buffer clears as one unit. Each side's reset reaches
        the other through its own synchronizer, and both pointers stay at
        zero until both sides have seen it.
-     - Lane reset and minimum-length reset runs, each reset alone and
-       together in each core cycle of one lane transfer.
+     - Runs lanes and resets: each reset alone and together, at minimum
+       length, in each of the ten core cycles of one lane transfer.
    * - R6
      - After the release every lane is read whether or not it delivered,
        and a lane that stops or locks late never rejoins.
@@ -71,23 +73,23 @@ Plan review
      - Each antenna checks its fill level on every tick, loses its
        alignment on underflow, overflow or reset, and rejoins at a later
        frame start. The deskew window runs again at every frame start.
-     - Lane reset run (stop and restart, late lock), skew-limit run at
-       exactly DESKEW_DEPTH - 8 lane cycles (aligned) and one more (left out).
+     - Runs lanes (stop and restart) and align (late lock, skew of exactly
+       DESKEW_DEPTH - 8 lane cycles aligned and one more left out).
    * - R7
      - Back-pressure longer than 13,952 core cycles lets the writer
        overwrite a waiting symbol.
      - Medium
      - Slots are free, filling, ready or granted. The writer starts only
        in a free slot and otherwise drops the whole symbol and counts it.
-     - Back-pressure run: drop count set, no mixed symbol leaves.
+     - Run backpressure: drop count set, no mixed symbol leaves.
    * - R8
      - Holding ``scan_en`` at 1 in shift hides gated registers and the
        enable itself from timing.
      - Medium
      - In shift only ``scan_mode`` is held, and ``scan_en`` is timed on
        scan_clk.
-     - Sign-off timing in shift mode, scan shift simulation through every
-       chain.
+     - Sign-off timing in shift mode and the scan shift simulation, both
+       not run yet.
    * - R9
      - The locked cell figures are twice the planned sizes.
      - High, as raised
@@ -129,15 +131,15 @@ Second reading
      - Each entry carries its frame and symbol number. The search at each
        symbol start removes stale entries, uses only a matching one, and
        leaves future entries queued.
-     - Configuration run: one late entry marks exactly one symbol, the
-       next symbols use their own entries.
+     - Run config: one late entry marks exactly one symbol, the next
+       symbols use their own entries.
    * - S2
      - A lane that returns later than the original release point, inside
        the tolerance, can never meet the fixed frame-start tick.
      - High
      - Every frame start runs the deskew window again, so the release
        point follows the markers of the lanes present.
-     - Lane reset run, lane back 10 lane cycles later than the others.
+     - Run lanes, a lane back 15 lane cycles later than the others.
    * - S3
      - A lane that slips one sample without a reset stays misaligned and
        is still reported as aligned.
@@ -146,7 +148,7 @@ Second reading
        next frame start. A lane that reaches its marker on another tick
        sets flag 7. The symbols of the ending frame are already sent, which
        the specification states as a known limit.
-     - Lane reset run, slip of one sample.
+     - Run lanes, slip of one sample (flag 7).
    * - S4
      - Loss of alignment strands a filling slot, or withdraws a request
        that the arbiter has already granted, and the FFT input waits for
@@ -154,8 +156,7 @@ Second reading
      - High
      - Only filling slots return to free. Ready and granted slots keep
        their requests and are always delivered in full.
-     - Lane reset run, reset while the antenna has ready and filling
-       slots.
+     - Run lanes, resets while ready symbols wait.
    * - S5
      - A change of numerology or carrier count corrupts symbols still
        waiting in the rings.
@@ -163,11 +164,41 @@ Second reading
      - Settings apply at a frame start in every unit. Each slot records
        its size and carrier, and a ring adopts a new layout only when all
        its slots are free, dropping and counting new symbols until then.
-     - Configuration run, layout change while symbols wait.
+     - Run config, layout change while symbols wait.
    * - S6
      - After a core reset in mid-packet the decoder takes payload for a
        header.
      - None
      - No change. Every configuration packet is one word, so no packet
        can be split by a reset.
-     - Core reset run with a word held across the reset.
+     - Run resets, a word held across a core reset and a word in the
+       first cycle of cfg_ready.
+   * - S7
+     - A searching antenna or a late marker opened the deskew window after a
+       frame start and ended the frame of every aligned antenna.
+     - High
+     - While any antenna is aligned, only aligned antennas open the window.
+     - Runs align and lanes.
+   * - S8
+     - An enabled antenna that never delivers made every window close by
+       timeout, adding about 40 entries to the others' latency at each
+       frame until they overflowed.
+     - High
+     - The window also closes when an aligned antenna holds
+       DESKEW_DEPTH - 4 entries.
+     - Run silence.
+   * - S9
+     - An aligned antenna found its next marker only on a tick, so the
+       frame start came a tick later and the deskew latency grew by one
+       entry at every frame, overflowing after about 40 frames.
+     - High
+     - An aligned antenna stops as soon as the marker reaches the head, so
+       the frame start comes on the marker's own tick.
+     - Runs silence and resets pass after the fix. The bench does not time
+       the latency, so the fix rests on reasoning and on the data checks.
+   * - S10
+     - A commit with no antenna enabled could never be undone, because no
+       later frame start would come.
+     - Medium
+     - Such a commit is rejected with flag 6.
+     - Not covered by a run yet.
