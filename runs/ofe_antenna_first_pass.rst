@@ -123,14 +123,19 @@ the top still needs 4 to 6 ps of it for flat timing.
 Detailed routing
 ----------------
 
-Detailed routing did not converge in the time that was left. Each of its
-iterations took 10 to 18 minutes on 4 threads, and the markers fell as
-follows (``5_2_route.log``)::
+Detailed routing had not finished when the session ended. It was still
+converging, and it was left running in its eighth iteration. The first
+four iterations took 10 to 18 minutes each on 4 threads, and later ones 3
+to 12. The markers fell as follows (``5_2_route.tmp.log``)::
 
   Iteration 0   8013
   Iteration 1   1082
   Iteration 2    743
   Iteration 3     86
+  Iteration 4     21
+  Iteration 5     29
+  Iteration 6     16
+  Iteration 7     16
 
 Iteration 0 had most of its markers on M2 (1,983 end-of-line keep-outs,
 1,694 rechecks and 643 shorts). Global route had left the upper layers
