@@ -11,7 +11,11 @@ top `ofe_top` with 44 SRAM macros.
 
 ![ofe_antenna after placement](runs/ofe_antenna_placed.png)
 
-The picture is the partition after placement (run place-2). The design is
+The picture is the partition after placement (run place-2). The top after
+its first placement, with the partitions along the south edge, the ring
+macros behind them and the FFT macros in the north band, is in
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (RTL before the broadcast
+registers). The design is
 not signed off. It has reached placement at both levels; clock trees,
 routing, GDS and the sign-off runs are still open.
 
