@@ -359,7 +359,10 @@ class Run:
                 self.marker_guard(n, capture)
                 if n in aligned:
                     length = index - previous["index"][n]
-                    hold = previous["start"] + TICK * length
+                    # The marker comes to the head just after the read on
+                    # the tick before its own, so the frame start can take
+                    # that tick.
+                    hold = previous["start"] + TICK * (length - 1) + 3
                     if capture + LATENCY + TICK > hold:
                         raise ValueError("%s: lane %d underflows before frame %d" % (self.name, n, label))
                 else:
@@ -444,11 +447,13 @@ class Run:
 
         # Only aligned lanes open the window while any is aligned, and it
         # closes when every enabled lane holds, on time-out, or when an
-        # aligned lane holds DEPTH - 4 entries.
+        # aligned lane holds DEPTH - 4 entries. The few cycles added to the
+        # time-out, the deep flag and the ready flag are their register
+        # stages, set so that every run's frame starts fall on the design's.
         openers = [n for n in holds if n in aligned] or list(holds)
         opened = min(holds[n] for n in openers)
-        closes = {"timeout": opened + WINDOW + 1}
-        deep = [max(holds[n], written(n, DEPTH - RELEASE - 1) + 2) for n in holds if n in aligned]
+        closes = {"timeout": opened + WINDOW + 2}
+        deep = [max(holds[n], written(n, DEPTH - RELEASE - 1) + 4) for n in holds if n in aligned]
         if deep:
             closes["deep"] = min(deep)
         last = max(holds.values())
@@ -458,11 +463,13 @@ class Run:
         closed = max(opened, closes[reason])
 
         # Decisions close to an edge are only trusted between lanes of one
-        # phase, whose crossing latency is the same.
+        # phase, whose crossing latency is the same, and for aligned lanes,
+        # whose markers come to the head on the tick grid.
         edges = [opened + WINDOW] + ([closed] if reason == "deep" else [])
         for n, hold in holds.items():
+            exact = (label, n) in self.exact_window or n in aligned
             for edge in edges:
-                if hold != edge and abs(hold - edge) < (2 if (label, n) in self.exact_window else 8):
+                if hold != edge and abs(hold - edge) < (2 if exact else 8):
                     raise ValueError("%s: lane %d of frame %d at the window edge" % (self.name, n, label))
             if abs(overflow[n] - closed) < 12:
                 raise ValueError("%s: lane %d of frame %d overflows as the window closes" % (self.name, n, label))
@@ -1205,34 +1212,45 @@ def silence():
     run.word(first - 300, CLEAR)
 
     # Lane 2 stops delivering and lane 6 delivers without markers for frames
-    # 9 to 11. Lane 5 delivers no marker in frame 9, and its marker of frame
-    # 10 comes 60 lane cycles early, so its buffer overflows while it holds.
-    # All three return 10 lane cycles behind the others and rejoin.
+    # 9 to 14, of which 12 to 14 are short. Lane 5 delivers no marker in
+    # frame 9, and its marker of frame 10 comes 60 lane cycles early, so its
+    # buffer overflows while it holds. All three return 10 lane cycles behind
+    # the others and rejoin. The six frames would overflow the others if
+    # their latency grew at each frame start.
     frame = frame_length(ONE_1024, 1)
+    short = 300
+    silent = 3 * frame + 3 * short
     tail = 900
+    last = rounds + 7
     for lane in run.lanes:
         n = lane.index
         lane.stream(frame + (60 if n == 2 else 0), label=rounds)
         if n == 2:
-            lane.gap(3 * frame - 80, 3 * frame - 80)
+            lane.gap(silent - 80, silent - 80)
             lane.stream(30)
         elif n == 6:
-            lane.stream(3 * frame + 10)
-        elif n == 5:
-            lane.stream(frame - 60)
-            lane.stream(frame + 70, label=rounds + 2)
-            lane.stream(frame, label=rounds + 3)
+            lane.stream(silent + 10)
         else:
-            for label in range(rounds + 1, rounds + 4):
-                lane.stream(frame, label=label)
-        lane.stream(frame + tail - (10 if n in (2, 5, 6) else 0), label=rounds + 4)
+            if n == 5:
+                lane.stream(frame - 60)
+                lane.stream(frame + 70, label=rounds + 2)
+            else:
+                lane.stream(frame, label=rounds + 1)
+                lane.stream(frame, label=rounds + 2)
+            lane.stream(frame, label=rounds + 3)
+            for label in range(rounds + 4, last):
+                lane.stream(short, label=label)
+        lane.stream(frame + tail - (10 if n in (2, 5, 6) else 0), label=last)
 
-    start = [run.marker_time(label) for label in range(rounds, rounds + 5)]
-    for k in range(5):
-        run.check(start[k] + 2500)
-        run.word(round(start[k]) + 3000, CLEAR)
-    # Frame 12 has no closing marker, so its later symbols are optional.
-    run.required_labels = set(range(rounds, rounds + 5))
+    start = [run.marker_time(label) for label in range(rounds, last + 1)]
+    for label in (rounds, rounds + 1, rounds + 2, rounds + 3, last):
+        run.check(start[label - rounds] + 2500)
+        run.word(round(start[label - rounds]) + 3000, CLEAR)
+    run.check(start[last - rounds - 1] + 1200)
+    run.word(round(start[last - rounds - 1]) + 1800, CLEAR)
+
+    # The last frame has no closing marker, so its later symbols are optional.
+    run.required_labels = set(range(rounds, last + 1))
     run.classifier = lambda n, label, carrier, j, grade: OPTIONAL if j > 0 and grade != ABSENT else grade
     run.ready_percent = 100
     return run
@@ -1256,8 +1274,21 @@ def searches():
         if not (0x5A >> n) & 1:
             continue
         lane.offset = [1523 * n, 1523 * n + 7000]
-        run.lead_in(lane, 1400 + TICK * run.rng.randrange(3), 0)
-        lane.stream_two(frame, label=0)
+        marker = 1400 + TICK * run.rng.randrange(3)
+        if n == 6:
+            # Lane 6 leaves out two sample slots, each after a multiple of 16
+            # samples plus 4, where the lane side next sees a read pointer one
+            # step behind its write pointer. It starts two lane cycles early
+            # to stay in step.
+            run.lead_in(lane, marker - 2 * TICK, 0)
+            lane.stream_two(2004, label=0)
+            lane.idle(1)
+            lane.stream_two(1600)
+            lane.idle(1)
+            lane.stream_two(frame - 3604)
+        else:
+            run.lead_in(lane, marker, 0)
+            lane.stream_two(frame, label=0)
         lane.stream_two(1600, label=1)
     run.required_labels = {0}
     run.ready_percent = 90
