@@ -29,7 +29,7 @@ fake SRAMs' typical-only views and is an estimate.
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench, `signoff --only bench` | met |
 | Bench on RTL, 9 runs | every run BENCH PASS | 9 of 9 | bench | met |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants` | met, 4 survivors listed in tb/pending |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff --only mutants` | met, 3 plus 1 control survivors listed in tb/pending |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 20,007 cells | synthesis | met |
 | Top size (planned 38,000) | at most 57,000 cells | 109,095 cells | synthesis, commit 5286f52 | open |
 | Partition setup at placement, SS, 5% OCV | 0 ps | +17.1 ps | place-2 | met before the tree |
