@@ -445,13 +445,14 @@ aligned, only an aligned antenna opens it, so a marker that arrives after a
 frame start waits for the next window and cannot end the frame of the
 others. It closes when every enabled antenna holds
 one, or 10 x (DESKEW_DEPTH - 8) + 5 core cycles after it opened, or as soon
-as an aligned antenna holds DESKEW_DEPTH - 4 entries. The last rule keeps a
+as an aligned antenna that holds its marker has DESKEW_DEPTH - 4 entries in
+its buffer. The last rule keeps a
 missing antenna from adding its wait to the other buffers at every frame:
 their latency grows once, to at most DESKEW_DEPTH - 4 entries, and stays
 there. The
 antennas that hold a marker when it closes take part in the frame start.
 The frame start is the first sample tick after the window closes on which
-every taking part antenna holds at least 4 entries. An antenna that stops
+every participating antenna holds at least 4 entries. An antenna that stops
 holding before then no longer takes part, and with none left the window
 ends without a frame start. On that tick each of
 them reads its marker, and from then on reads one entry on each tick.
@@ -465,10 +466,24 @@ one lane cycle or more beyond the tolerance is left out, shown as not
 aligned, sets flag 5, and tries again at the next frame.
 
 An aligned antenna stops reading when its next marker reaches the head of
-its buffer, and waits for the next frame start. It loses its alignment, and
-sets flag 5, when its buffer underflows on a tick or overflows, when its
-lane or the core is reset, or when a frame start leaves it out. It then
-abandons the symbol in progress, and rejoins at a later frame start.
+its buffer, and waits for the next frame start. It comes to hold between two
+ticks, so the frame start can take the tick after its last read. It loses
+its alignment, and sets flag 5, when its buffer underflows on a tick or
+overflows, when its lane or the core is reset, or when a frame start leaves
+it out. It then abandons the symbol in progress, and rejoins at a later
+frame start.
+
+The wait for readiness has no time limit. If the lane clock of a participating
+antenna stops while it holds fewer than 4 entries, the frame start waits
+until the clock returns and the antenna holds 4 entries. The other participating
+antennas keep filling their buffers, and each overflows when the wait
+outlasts its headroom, which is at most DESKEW_DEPTH samples after the
+window closes. It then loses its alignment and that frame, sets flag 5 and
+searches for its next marker. The frame start releases the antennas that
+still hold, after a long stop the returned antenna alone, and leaves out an
+antenna that already holds its next marker. A lane reset cannot act without
+the lane clock, so while the clock stays stopped only a core reset ends the
+wait.
 
 Output stream
 -------------

@@ -135,7 +135,9 @@ one of three states.
        overflow, the buffer is flushed and the antenna moves to Search.
    * - Read
      - One entry is read on each tick. A marker at the head is not read and
-       moves the antenna to Hold. Underflow on a tick, overflow, or a lane
+       moves the antenna to Hold as soon as it gets there, between two
+       ticks, so a frame start on the next tick loses no read and the
+       latency stays the same. Underflow on a tick, overflow, or a lane
        or core reset abandons the symbols in progress (``ring_abort``),
        flushes the buffer and moves to Search.
 
@@ -496,4 +498,7 @@ that asks for more is rejected. The skew tolerance is DESKEW_DEPTH - 8 lane
 cycles. A slip of one sample on an aligned lane without a reset is seen
 only when its next marker reaches the head of its buffer. The lane is then
 realigned at that frame start and flag 7 is set, but the symbols of the
-frame that ended were already sent.
+frame that ended were already sent. A participating antenna whose lane clock
+stops before it holds 4 entries delays the frame start until the clock
+returns, and a long stop makes the other antennas overflow and lose that
+frame (interface document, section Alignment).

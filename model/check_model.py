@@ -309,7 +309,10 @@ check("two carriers by tag",
 
 # Deskew window
 print("-- alignment window")
-window = 10 * (32 - 8) + 5
+window = 10 * (model.DESKEW_DEPTH - 8) + 5
+package = open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ofe_pkg.sv")).read()
+check("deskew depth %d as in ofe_pkg" % model.DESKEW_DEPTH,
+      "DESKEW_DEPTH = %d;" % model.DESKEW_DEPTH in package)
 check("all markers inside the window",
       model.release_window([100, 120, 130, 100 + window, 110, 140, 150, 160], 0xFF) == list(range(8)))
 check("late marker left out",
@@ -317,6 +320,38 @@ check("late marker left out",
 check("disabled antenna neither opens the window nor takes part",
       model.release_window([0, 300, 310, None, 320, 330, 340, 350], 0xF6) == [1, 2, 4, 5, 6, 7])
 check("depth 16 window", model.release_window({0: 0, 1: 85, 2: 86}, 0x07, deskew_depth=16) == [0, 1])
+
+# Open only on aligned antennas while any is aligned
+late = {0: 500, 1: 510, 2: 520, 3: 0}
+check("early marker of an antenna that is not aligned waits for the aligned ones",
+      model.window_bounds(late, 0x0F, aligned_mask=0x07) == (500, 520)
+      and model.release_window(late, 0x0F, aligned_mask=0x07) == [0, 1, 2, 3])
+check("no window while no aligned antenna holds",
+      model.release_window({1: 0, 2: 10}, 0x07, aligned_mask=0x01) == []
+      and model.window_bounds({1: 0, 2: 10}, 0x07, aligned_mask=0x01) is None)
+check("aligned bit of a disabled antenna ignored",
+      model.release_window({0: 0, 1: 10}, 0x0F, aligned_mask=0x80) == [0, 1])
+check("late aligned antenna still left out",
+      model.release_window({0: 100, 1: 101 + window, 2: 50}, 0x07, aligned_mask=0x03) == [0, 2])
+
+# Close as soon as an aligned holding antenna is deep
+check("deep aligned antenna closes the window",
+      model.window_bounds({0: 100, 1: 110, 2: 300}, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 250})
+      == (100, 250)
+      and model.release_window({0: 100, 1: 110, 2: 300}, 0x07, aligned_mask=0x03,
+                               deep_times_core_cycles={0: 250}) == [0, 1])
+check("marker in the deep cycle takes part",
+      model.release_window({0: 100, 1: 110, 2: 250}, 0x07, aligned_mask=0x03,
+                           deep_times_core_cycles=[250, None, None]) == [0, 1, 2])
+check("deep antenna that is not aligned does not close",
+      model.release_window({0: 100, 1: 110, 2: 300}, 0x07, aligned_mask=0x03,
+                           deep_times_core_cycles={2: 120}) == [0, 1, 2])
+check("deep before its marker counts from the marker",
+      model.window_bounds({0: 100, 1: 180, 2: 300}, 0x07, aligned_mask=0x03,
+                          deep_times_core_cycles={1: 90}) == (100, 180))
+check("deep antenna without a marker does not close",
+      model.release_window({0: 100, 2: 300}, 0x07, aligned_mask=0x03,
+                           deep_times_core_cycles={1: 120}) == [0, 2])
 
 print("%d passed, %d failed" % (RESULTS["passed"], RESULTS["failed"]))
 sys.exit(1 if RESULTS["failed"] else 0)

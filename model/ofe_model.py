@@ -408,18 +408,53 @@ class Config:
 
 # Alignment
 
-def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=32):
-    window = TICK_PERIOD * (deskew_depth - 8) + 5
-    if hasattr(marker_times_core_cycles, "items"):
-        arrivals = marker_times_core_cycles.items()
-    else:
-        arrivals = enumerate(marker_times_core_cycles)
+ANTENNAS = 8
+DESKEW_DEPTH = 48
 
-    holding = {antenna: time for antenna, time in arrivals
-               if time is not None and (enabled_mask >> antenna) & 1}
-    if not holding:
+
+def _times_by_antenna(times):
+    if times is None:
+        return {}
+    pairs = times.items() if hasattr(times, "items") else enumerate(times)
+    return {antenna: time for antenna, time in pairs if time is not None}
+
+
+# A deep time is the core cycle at which an antenna's buffer comes to hold
+# DESKEW_DEPTH - 4 entries. The bounds are None while no window can open.
+def window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DEPTH,
+                  aligned_mask=0, deep_times_core_cycles=None):
+    window = TICK_PERIOD * (deskew_depth - 8) + 5
+    enabled = {antenna for antenna in range(ANTENNAS) if (enabled_mask >> antenna) & 1}
+    holding = {antenna: time for antenna, time in _times_by_antenna(marker_times_core_cycles).items()
+               if antenna in enabled}
+    aligned = {antenna for antenna in enabled if (aligned_mask >> antenna) & 1}
+
+    # While any enabled antenna is aligned, only an aligned one opens the
+    # window, even if none of them holds a marker.
+    openers = [time for antenna, time in holding.items() if antenna in aligned or not aligned]
+    if not openers:
+        return None
+    opened = min(openers)
+
+    # close on time-out, when every enabled antenna holds, or on a deep aligned antenna
+    closes = [opened + window]
+    if enabled <= holding.keys():
+        closes.append(max(holding.values()))
+    for antenna, time in _times_by_antenna(deep_times_core_cycles).items():
+        if antenna in aligned and antenna in holding:
+            closes.append(max(holding[antenna], time))
+    return opened, min(closes)
+
+
+def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DEPTH,
+                   aligned_mask=0, deep_times_core_cycles=None):
+    bounds = window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth,
+                           aligned_mask, deep_times_core_cycles)
+    if bounds is None:
         return []
 
     # An antenna whose marker arrives in the closing cycle takes part.
-    opened = min(holding.values())
-    return sorted(antenna for antenna, time in holding.items() if time - opened <= window)
+    closed = bounds[1]
+    holding = _times_by_antenna(marker_times_core_cycles)
+    return sorted(antenna for antenna, time in holding.items()
+                  if (enabled_mask >> antenna) & 1 and time <= closed)

@@ -450,6 +450,9 @@ class Run:
         # aligned lane holds DEPTH - 4 entries. The few cycles added to the
         # time-out, the deep flag and the ready flag are their register
         # stages, set so that every run's frame starts fall on the design's.
+        # The same rules in ofe_model.window_bounds lack these stages and
+        # move frame starts of the silence run by one tick, so they are
+        # repeated here.
         openers = [n for n in holds if n in aligned] or list(holds)
         opened = min(holds[n] for n in openers)
         closes = {"timeout": opened + WINDOW + 2}
@@ -1212,14 +1215,15 @@ def silence():
     run.word(first - 300, CLEAR)
 
     # Lane 2 stops delivering and lane 6 delivers without markers for frames
-    # 9 to 14, of which 12 to 14 are short. Lane 5 delivers no marker in
-    # frame 9, and its marker of frame 10 comes 60 lane cycles early, so its
-    # buffer overflows while it holds. All three return 10 lane cycles behind
-    # the others and rejoin. The six frames would overflow the others if
-    # their latency grew at each frame start.
+    # 9 to 14, all short but frame 11. Lane 5 delivers no marker in frame 9,
+    # and its marker of frame 10 comes 60 lane cycles early, so its buffer
+    # overflows while it holds. All three return 10 lane cycles behind the
+    # others and rejoin. The six frames would overflow the others if their
+    # latency grew at each frame start.
     frame = frame_length(ONE_1024, 1)
     short = 300
-    silent = 3 * frame + 3 * short
+    lengths = [short, short, frame, short, short, short]
+    silent = sum(lengths)
     tail = 900
     last = rounds + 7
     for lane in run.lanes:
@@ -1231,23 +1235,20 @@ def silence():
         elif n == 6:
             lane.stream(silent + 10)
         else:
-            if n == 5:
-                lane.stream(frame - 60)
-                lane.stream(frame + 70, label=rounds + 2)
-            else:
-                lane.stream(frame, label=rounds + 1)
-                lane.stream(frame, label=rounds + 2)
-            lane.stream(frame, label=rounds + 3)
-            for label in range(rounds + 4, last):
-                lane.stream(short, label=label)
+            for k, length in enumerate(lengths):
+                if n == 5 and k == 0:
+                    lane.stream(length - 60)
+                elif n == 5 and k == 1:
+                    lane.stream(length + 70, label=rounds + 2)
+                else:
+                    lane.stream(length, label=rounds + 1 + k)
         lane.stream(frame + tail - (10 if n in (2, 5, 6) else 0), label=last)
 
     start = [run.marker_time(label) for label in range(rounds, last + 1)]
-    for label in (rounds, rounds + 1, rounds + 2, rounds + 3, last):
-        run.check(start[label - rounds] + 2500)
-        run.word(round(start[label - rounds]) + 3000, CLEAR)
-    run.check(start[last - rounds - 1] + 1200)
-    run.word(round(start[last - rounds - 1]) + 1800, CLEAR)
+    for k, label in enumerate(range(rounds, last + 1)):
+        full = label in (rounds, rounds + 3, last)
+        run.check(start[k] + (2500 if full else 1500))
+        run.word(round(start[k]) + (3000 if full else 2000), CLEAR)
 
     # The last frame has no closing marker, so its later symbols are optional.
     run.required_labels = set(range(rounds, last + 1))
@@ -1258,20 +1259,20 @@ def silence():
 
 def searches():
     # Carrier 1 starts its symbol 1 one sample before carrier 0 does, and its
-    # search first pops 6 stale entries, so carrier 0's search waits. Four
+    # search first pops 6 stale entries, so carrier 0's search waits. Two
     # antennas are enabled to keep the run short, and the other lanes idle.
     run = Run("searches", 1010)
     run.make_pool(12288)
     run.carriers = (0, 1)
     run.word(150, numerology_word(0, TWO_1024))
     run.word(151, numerology_word(1, (0, 72, 31, 28)))
-    run.word(152, layout_word(0x5A, True))
+    run.word(152, layout_word(0x48, True))
     run.word(153, COMMIT)
     run.stale_entries[(1, 0, 1)] = 6
     frame = 2 * frame_length(TWO_1024, 2)
     for n in range(ANTENNAS):
         lane = run.lanes[n]
-        if not (0x5A >> n) & 1:
+        if not (0x48 >> n) & 1:
             continue
         lane.offset = [1523 * n, 1523 * n + 7000]
         marker = 1400 + TICK * run.rng.randrange(3)

@@ -80,7 +80,6 @@ proc block_pin_offset { bterm } {
 
 # Read one pin-order file into spans of names
 proc read_pin_order { path } {
-  global die_x0 die_x1
   set spans {}
   set span {}
   set names {}
