@@ -227,9 +227,11 @@ Arbiter and FFT input
 
 The arbiter grants one whole symbol at a time round-robin over the 16
 ready flags, from registered flags to a registered grant in one core
-cycle. ``ofe_fft_input`` asks for the next grant while the current symbol
-streams, early enough that the next symbol's first sample enters the FFT
-in the cycle after the current symbol's last. The granted ring reads one
+cycle. The grant is registered once more beside each ring and beside
+``ofe_fft_input`` before they act on it. ``ofe_fft_input`` asks for the
+next grant 4 cycles before the slot of the next ring start, early enough
+that the next symbol's first sample enters the FFT in the cycle after the
+current symbol's last. The granted ring reads one
 word every 8 cycles and serializes it. The 8:1 select is pipelined. No
 grant is given before the twiddle table is complete.
 
@@ -241,9 +243,11 @@ with decimation in frequency. It takes one sample per core cycle in natural
 order. Every symbol passes all 12 stages. In a symbol of N = 2^L points,
 stages with a span of N or more act as plain delays with their butterflies
 off, so the latency is the same for every size and symbols of any size can
-follow each other without a gap. The pipeline, the input select and the
-ring reader stop together while the output FIFO is almost full, with the
-threshold set so that no sample in flight is lost.
+follow each other without a gap. Each of the five twiddle multipliers takes
+4 cycles, and the latency from a symbol's first sample at the FFT input to
+its first output is 4,128 core cycles without stalls. The pipeline, the input select and
+the ring readers stop together while the output FIFO is almost full, with
+the threshold set so that no sample in flight is lost.
 
 Delays of 2,048, 1,024, 512 and 256 samples are in macros that hold two
 samples per word (16-bit I and Q each), read and written on alternate
@@ -351,7 +355,11 @@ alternating between them. An entry holds ``out_iq``, ``out_index``,
 by flip-flops. ``out_ready`` passes one gate to the load enables of the
 output register and its valid and select flip-flops, since the next value
 must load in the cycle of a transfer. The almost-full flag is registered
-from the registered count, at 127 entries.
+from the registered count, at 126 entries. The flag is registered once more
+beside each ring reader, the input select and the FFT, so the stall reaches
+them all in the same cycle, two cycles after the count. The FFT can deliver
+one sample in each of these two cycles, so the FIFO holds at most 126 + 2 =
+128 entries.
 
 Configuration and symbol control
 --------------------------------

@@ -61,6 +61,9 @@ module ofe_cfg_decoder
   localparam logic [3:0] CODE_CLEAR = 4'd4;
   localparam logic [4:0] QUEUE_FULL = 5'd16;
 
+  logic        ready;
+  logic        ready_taken;
+  logic        valid_taken;
   logic [31:0] word;
   logic        word_valid;
 
@@ -87,25 +90,34 @@ module ofe_cfg_decoder
   logic [4:0]  count [2];
 
   logic [7:0]  events;
+  logic [7:0]  flags;
+  logic [7:0]  flags_next;
   logic [3:0]  drop_events;
+  logic [15:0] drop_count;
+  logic [15:0] drop_count_next;
   logic [15:0] drop_base;
   logic [16:0] drop_sum;
 
   // Register the incoming word
-  // The word arrives late in the cycle from outside the block, so it is
-  // decoded one cycle after it is taken.
+  // The word arrives late in the cycle from outside the block, so every
+  // input goes straight into a flop and the word is decoded one cycle after
+  // it is taken.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_ready <= 1'b0;
+      ready <= 1'b0;
+      ready_taken <= 1'b0;
     end else begin
-      cfg_ready <= 1'b1;
+      ready <= 1'b1;
+      ready_taken <= ready;
     end
   end
 
   always_ff @(posedge core_clk) begin
     word <= cfg_data;
-    word_valid <= cfg_valid && cfg_ready;
+    valid_taken <= cfg_valid;
   end
+
+  assign word_valid = valid_taken && ready_taken;
 
   // Decode the packet
   // A numerology word needs a normal CP of at least 8 and at least one symbol
@@ -238,13 +250,13 @@ module ofe_cfg_decoder
                    entry_dropped,
                    word_ignored};
 
+  assign flags_next = clear_status ? events : flags | events;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_flags <= '0;
-    end else if (clear_status) begin
-      cfg_flags <= events;
+      flags <= '0;
     end else begin
-      cfg_flags <= cfg_flags | events;
+      flags <= flags_next;
     end
   end
 
@@ -256,18 +268,30 @@ module ofe_cfg_decoder
     end
   end
 
-  assign drop_base = clear_status ? '0 : cfg_drop_count;
+  assign drop_base = clear_status ? '0 : drop_count;
   assign drop_sum = {1'b0, drop_base} + {13'd0, drop_events};
+  assign drop_count_next = drop_sum[16] ? '1 : drop_sum[15:0];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      cfg_drop_count <= '0;
-    end else if (drop_sum[16]) begin
-      cfg_drop_count <= '1;
+      drop_count <= '0;
     end else begin
-      cfg_drop_count <= drop_sum[15:0];
+      drop_count <= drop_count_next;
     end
   end
+
+  // Drive the status ports from their own flops
+  // These are twins of the internal flops above, kept in a module of their
+  // own so that synthesis does not merge them, because a port flop must
+  // drive nothing but its port.
+  ofe_feed_register #(
+    .WIDTH (25)
+  ) u_status_ports (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     ({1'b1, flags_next, drop_count_next}),
+    .q     ({cfg_ready, cfg_flags, cfg_drop_count})
+  );
 
   // Report enabled antennas that are aligned
   always_ff @(posedge core_clk) begin

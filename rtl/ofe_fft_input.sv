@@ -34,9 +34,9 @@ module ofe_fft_input
   localparam int BUS_WIDTH = 50;
 
   // Ask for the next grant this many cycles before the start slot
-  // The request, the grant and its capture are one register each, so the
-  // grant is in place exactly at the slot.
-  localparam int LEAD = 3;
+  // The request, the grant, its copy beside this unit and its capture are
+  // one register each, so the grant is in place exactly at the slot.
+  localparam int LEAD = 4;
 
   logic [RINGS-1:0][BUS_WIDTH-1:0]  ring_bus;
   logic [GROUPS-1:0][BUS_WIDTH-1:0] group_select;
@@ -50,6 +50,8 @@ module ofe_fft_input
   logic                             pipe_clk;
   logic                             tag_clk;
 
+  logic                             grant_seen;
+  logic [3:0]                       grant_seen_index;
   logic                             busy;
   logic [11:0]                      countdown;
   logic                             next_valid;
@@ -58,11 +60,28 @@ module ofe_fft_input
   logic                             launch;
   logic                             ask;
 
+  // Register the grant beside this unit
+  // The request still drops on the arbiter's own grant_valid, so the
+  // arbiter never issues twice for one request.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      grant_seen <= 1'b0;
+    end else if (!stall) begin
+      grant_seen <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stall) begin
+      grant_seen_index <= grant_index;
+    end
+  end
+
   // Schedule the starts one symbol length apart
   // A ring reads its first word in the cycle after its start, so the next
   // symbol's first sample follows the current one's last without a gap.
   assign launch = next_valid && (!busy || countdown == 12'd0);
-  assign ask = twiddle_ready && !grant_request && !next_valid && (!busy || countdown <= 12'(LEAD));
+  assign ask = twiddle_ready && !grant_request && !grant_seen && !next_valid && (!busy || countdown <= 12'(LEAD));
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -78,7 +97,7 @@ module ofe_fft_input
       end else if (busy) begin
         busy <= countdown != 12'd0;
       end
-      if (grant_valid) begin
+      if (grant_seen) begin
         next_valid <= 1'b1;
       end else if (launch) begin
         next_valid <= 1'b0;
@@ -94,9 +113,9 @@ module ofe_fft_input
       end else if (busy) begin
         countdown <= countdown - 12'd1;
       end
-      if (grant_valid) begin
-        next_ring <= grant_index[3:1];
-        next_size <= request_size[grant_index];
+      if (grant_seen) begin
+        next_ring <= grant_seen_index[3:1];
+        next_size <= request_size[grant_seen_index];
       end
     end
   end

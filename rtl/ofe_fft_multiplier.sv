@@ -11,10 +11,24 @@ module ofe_fft_multiplier (
 
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
-  logic signed [31:0] product_ic;
-  logic signed [31:0] product_qs;
-  logic signed [31:0] product_qc;
-  logic signed [31:0] product_is;
+  logic signed [8:0]  cosine_low;
+  logic signed [8:0]  cosine_high;
+  logic signed [8:0]  sine_low;
+  logic signed [7:0]  sine_high;
+  logic signed [8:0]  negative_sine_low;
+  logic signed [7:0]  negative_sine_high;
+  logic signed [23:0] partial_ic_low;
+  logic signed [23:0] partial_ic_high;
+  logic signed [23:0] partial_qs_low;
+  logic signed [23:0] partial_qs_high;
+  logic signed [23:0] partial_qc_low;
+  logic signed [23:0] partial_qc_high;
+  logic signed [23:0] partial_is_low;
+  logic signed [23:0] partial_is_high;
+  logic        [31:0] product_ic;
+  logic        [31:0] product_qs;
+  logic        [31:0] product_qc;
+  logic        [31:0] product_is;
   logic        [16:0] low_i;
   logic        [16:0] low_q;
   logic        [1:0]  carry_i;
@@ -29,12 +43,33 @@ module ofe_fft_multiplier (
   assign in_i = sample_in[31:16];
   assign in_q = sample_in[15:0];
 
-  // register the partial products
+  // split each twiddle factor into a signed high and an unsigned low byte
+  assign cosine_low = $signed({1'b0, cosine[7:0]});
+  assign cosine_high = cosine[16:8];
+  assign sine_low = $signed({1'b0, sine[7:0]});
+  assign sine_high = sine[15:8];
+  assign negative_sine_low = $signed({1'b0, negative_sine[7:0]});
+  assign negative_sine_high = negative_sine[15:8];
+
+  // Register the partial products. Every one fits 24 bits, because the
+  // cosine is at most 32768 in magnitude and so its high byte at most 128.
   always_ff @(posedge gated_clk) begin
-    product_ic <= in_i * cosine;
-    product_qs <= in_q * sine;
-    product_qc <= in_q * cosine;
-    product_is <= in_i * negative_sine;
+    partial_ic_low <= in_i * cosine_low;
+    partial_ic_high <= in_i * cosine_high;
+    partial_qs_low <= in_q * sine_low;
+    partial_qs_high <= in_q * sine_high;
+    partial_qc_low <= in_q * cosine_low;
+    partial_qc_high <= in_q * cosine_high;
+    partial_is_low <= in_i * negative_sine_low;
+    partial_is_high <= in_i * negative_sine_high;
+  end
+
+  // sum the halves into the full products
+  always_ff @(posedge gated_clk) begin
+    product_ic <= {partial_ic_high, 8'd0} + {{8{partial_ic_low[23]}}, partial_ic_low};
+    product_qs <= {partial_qs_high, 8'd0} + {{8{partial_qs_low[23]}}, partial_qs_low};
+    product_qc <= {partial_qc_high, 8'd0} + {{8{partial_qc_low[23]}}, partial_qc_low};
+    product_is <= {partial_is_high, 8'd0} + {{8{partial_is_low[23]}}, partial_is_low};
   end
 
   // add the low 15 bits with the rounding constant, keep the carries

@@ -27,12 +27,13 @@ module ofe_out_fifo (
   localparam int ENTRIES = 128;
   localparam int BANKS = 2;
 
-  // Stall one entry early
-  // The flag is registered from the registered count, so one more value can
-  // leave the FFT in the cycle before the stall reaches it. The FFT shows no
-  // output while stalled, and the input select and the ring readers stop
-  // with it, so nothing else is in flight.
-  localparam int THRESHOLD = ENTRIES - 1;
+  // Stall two entries early
+  // The flag is registered from the registered count and copied once more
+  // beside every stalled unit, so two more values can leave the FFT before
+  // the stall reaches it. The FFT shows no output while stalled, and the
+  // input select and the ring readers stop with it, so nothing else is in
+  // flight.
+  localparam int THRESHOLD = ENTRIES - 2;
 
   logic [63:0]            entry;
   logic [6:0]             tail;
@@ -47,6 +48,8 @@ module ofe_out_fifo (
   logic [BANKS-1:0]       load;
   logic [BANKS-1:0][63:0] stage;
   logic                   select;
+  logic                   presented;
+  logic                   presented_next;
   logic                   deliver;
   logic                   out_clk;
 
@@ -126,17 +129,30 @@ module ofe_out_fifo (
   // Output registers
   // out_ready only enables these registers, since a transfer must be
   // followed by the next value in the very next cycle.
-  assign deliver = (out_ready || !out_valid) && staged[select];
+  assign deliver = (out_ready || !presented) && staged[select];
+  assign presented_next = staged[select] || (presented && !out_ready);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      out_valid <= 1'b0;
+      presented <= 1'b0;
       select <= 1'b0;
     end else begin
-      out_valid <= staged[select] || (out_valid && !out_ready);
+      presented <= presented_next;
       select <= select ^ deliver;
     end
   end
+
+  // Drive out_valid from a twin of presented
+  // The twin sits in a module of its own so that synthesis keeps it apart,
+  // because the port flop must drive nothing but its port.
+  ofe_feed_register #(
+    .WIDTH (1)
+  ) u_valid_port (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (presented_next),
+    .q     (out_valid)
+  );
 
   ofe_clock_gate u_out_gate (
     .clk         (core_clk),

@@ -92,6 +92,7 @@ module ofe_ring
   logic [2:0]        complete_slot;
   logic              complete;
 
+  logic [1:0]        grant_held;
   logic              grant_take;
   logic              grant_carrier;
   logic [2:0]        grant_slot;
@@ -259,9 +260,18 @@ module ofe_ring
     assign slot_tag[i] = tag;
   end
 
+  // Register the grant beside the ring, the input select does the same
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      grant_held <= 2'b00;
+    end else if (!stall) begin
+      grant_held <= grant;
+    end
+  end
+
   // Take a grant for the oldest ready slot of the carrier
-  assign grant_take = |grant && !stall;
-  assign grant_carrier = grant[1];
+  assign grant_take = |grant_held && !stall;
+  assign grant_carrier = grant_held[1];
   assign grant_slot = head_slot[grant_carrier];
 
   always_ff @(posedge core_clk) begin

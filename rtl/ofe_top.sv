@@ -171,7 +171,10 @@ module ofe_top
   logic [7:0][1:0]        read_frame;
   logic [7:0]             read_marked;
 
-  logic                   stall;
+  logic                   stop;
+  logic [7:0]             stall_ring;
+  logic                   stall_input;
+  logic                   stall_fft;
   logic                   twiddle_ready;
   logic                   fft_in_valid;
   logic [31:0]            fft_in_iq;
@@ -674,13 +677,47 @@ module ofe_top
     .scan_in             (scan_in[15:14]),
     .scan_out            (scan_out[15:14])
   );
+  // Stop copies
+  // The FIFO's stop flag is registered once more beside each ring, the
+  // input select and the FFT, since one flop cannot reach them all across
+  // the die in a cycle. Every copy has the same depth, so the datapath
+  // still stops as one, and the FIFO threshold counts the extra cycle.
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_stall_ring
+    ofe_feed_register #(
+      .WIDTH (1)
+    ) u_stall (
+      .clk   (core_clock),
+      .rst_n (rst_n_top),
+      .d     (stop),
+      .q     (stall_ring[a])
+    );
+  end
+
+  ofe_feed_register #(
+    .WIDTH (1)
+  ) u_stall_input (
+    .clk   (core_clock),
+    .rst_n (rst_n_top),
+    .d     (stop),
+    .q     (stall_input)
+  );
+
+  ofe_feed_register #(
+    .WIDTH (1)
+  ) u_stall_fft (
+    .clk   (core_clock),
+    .rst_n (rst_n_top),
+    .d     (stop),
+    .q     (stall_fft)
+  );
+
   // Rings
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_ring
     ofe_ring u_ring (
       .core_clk       (core_clock),
       .core_rst_n     (rst_n_top),
       .scan_en        (scan_en),
-      .stall          (stall),
+      .stall          (stall_ring[a]),
       .two_carriers   (ring_two_carriers[a]),
       .size_c0        (ring_size_c0[a]),
       .size_c1        (ring_size_c1[a]),
@@ -714,7 +751,7 @@ module ofe_top
   ofe_arbiter u_arbiter (
     .core_clk    (core_clock),
     .core_rst_n  (rst_n_top),
-    .stall       (stall),
+    .stall       (stall_input),
     .ready       (ready),
     .request     (grant_request),
     .grant_valid (grant_valid),
@@ -726,7 +763,7 @@ module ofe_top
     .core_clk      (core_clock),
     .core_rst_n    (rst_n_top),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall_input),
     .twiddle_ready (twiddle_ready),
     .grant_request (grant_request),
     .grant_valid   (grant_valid),
@@ -753,7 +790,7 @@ module ofe_top
     .core_clk      (core_clock),
     .core_rst_n    (rst_n_top),
     .scan_en       (scan_en),
-    .stall         (stall),
+    .stall         (stall_fft),
     .in_valid      (fft_in_valid),
     .in_iq         (fft_in_iq),
     .in_size       (fft_in_size),
@@ -779,7 +816,7 @@ module ofe_top
     .fft_first   (fft_out_first),
     .fft_last    (fft_out_last),
     .fft_tag     (fft_out_tag),
-    .almost_full (stall),
+    .almost_full (stop),
     .out_valid   (out_valid),
     .out_ready   (out_ready),
     .out_iq      (out_iq),
