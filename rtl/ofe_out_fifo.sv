@@ -47,6 +47,8 @@ module ofe_out_fifo (
   logic [BANKS-1:0]       staged;
   logic [BANKS-1:0]       load;
   logic [BANKS-1:0][63:0] stage;
+  logic                   out_load;
+  logic [63:0]            out_entry;
   logic                   select;
   logic                   presented;
   logic                   presented_next;
@@ -154,15 +156,24 @@ module ofe_out_fifo (
     .q     (out_valid)
   );
 
+  // Clear the tags during reset, so that no framing output is unknown
+  assign out_load = deliver || !core_rst_n;
+  assign out_entry = stage[select];
+
   ofe_clock_gate u_out_gate (
     .clk         (core_clk),
-    .enable      (deliver),
+    .enable      (out_load),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    {out_iq, out_index, out_antenna, out_carrier, out_symbol, out_frame, out_first, out_last, out_marked} <= stage[select];
+    {out_iq, out_index} <= out_entry[63:20];
+    if (!core_rst_n) begin
+      {out_antenna, out_carrier, out_symbol, out_frame, out_first, out_last, out_marked} <= '0;
+    end else begin
+      {out_antenna, out_carrier, out_symbol, out_frame, out_first, out_last, out_marked} <= out_entry[19:0];
+    end
   end
 
 endmodule

@@ -15,9 +15,9 @@ step() {
 step "signoff lock"
 signoff lock
 
-# run the bench and the mutants on the RTL
+# run the bench, coverage and the mutants on the RTL
 step "signoff function checks of ofe_top"
-signoff run signoff/ofe_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+signoff run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # place the partition
 step "flow of ofe_antenna through global placement"
