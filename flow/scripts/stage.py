@@ -64,7 +64,10 @@ def main():
         args.input += rtl_closure(args.rtl_dir, args.rtl_top)
 
     stamp = pathlib.Path(args.stamp)
-    value = digest(args.input, args.extra + args.run)
+    # Leave the thread count out of the digest, because it is a setting of
+    # the machine and not of the design, so another count reuses the stage.
+    commands = [re.sub(r"\bNUM_CORES=\S+", "", text) for text in args.run]
+    value = digest(args.input, args.extra + commands)
 
     # skip when results exist and the inputs are unchanged
     missing = [name for name in args.result if not pathlib.Path(name).is_file()]
