@@ -44,7 +44,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY = 0.64
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk:0 lane_clk:1

@@ -13,7 +13,7 @@ ROW = 0.27
 SITE = 0.054
 
 # partition target and the scan flops that replace plain ones after floorplan
-PARTITION_UTILIZATION = 0.58
+PARTITION_UTILIZATION = 0.52
 SCAN_GROWTH = {"DFFHQNx1": 0.3645 - 0.2916, "DFFHQNx2": 0.37908 - 0.30618, "DFFHQNx3": 0.39366 - 0.32076}
 
 # ring blocks of 2 x 2 macros set the pitch of the partitions
