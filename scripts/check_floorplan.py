@@ -9,10 +9,12 @@ import sys
 import tempfile
 
 # Rules of each level. Utilization is of the standard cells over the core
-# left free by macros, after placement has added its buffers and taps.
+# left free by macros, after placement has added its buffers and taps. The
+# partition's window ends at its 58% target, and the tree and hold buffers
+# add about 5 points after placement.
 RULES = {
     "ofe_antenna": {
-        "utilization": (52.0, 66.0),
+        "utilization": (48.0, 58.0),
         "max_layer": "M5",
         "supply_layer": "M5",
         "south": ["lane_*"],
