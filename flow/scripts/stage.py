@@ -71,7 +71,8 @@ def main():
 
     # skip when results exist and the inputs are unchanged
     missing = [name for name in args.result if not pathlib.Path(name).is_file()]
-    if not missing and stamp.is_file() and stamp.read_text().strip() == value:
+    recorded = stamp.read_text().split() if stamp.is_file() else []
+    if not missing and recorded[:1] == [value]:
         print(f"{args.name}: up to date ({value[:12]})", flush=True)
         return 0
     reason = f"result missing ({missing[0]})" if missing else "inputs changed"
@@ -90,8 +91,10 @@ def main():
             print(f"{args.name}: FAILED after {time.time() - start:.0f} s", flush=True)
             return 1
 
+    # Record the results' digest too, so that a later stage that reads this
+    # stamp runs again when a rerun gives other results from the same inputs
     stamp.parent.mkdir(parents=True, exist_ok=True)
-    stamp.write_text(value + "\n")
+    stamp.write_text(value + "\n" + digest(args.result, []) + "\n")
     print(f"{args.name}: done in {time.time() - start:.0f} s ({value[:12]})", flush=True)
     return 0
 
