@@ -244,8 +244,8 @@ order. Every symbol passes all 12 stages. In a symbol of N = 2^L points,
 stages with a span of N or more act as plain delays with their butterflies
 off, so the latency is the same for every size and symbols of any size can
 follow each other without a gap. Each of the five twiddle multipliers takes
-4 cycles, and the latency from a symbol's first sample at the FFT input to
-its first output is 4,128 core cycles without stalls. The pipeline, the input select and
+6 cycles, and the latency from a symbol's first sample at the FFT input to
+its first output is 4,138 core cycles without stalls. The pipeline, the input select and
 the ring readers stop together while the output FIFO is almost full, with
 the threshold set so that no sample in flight is lost.
 

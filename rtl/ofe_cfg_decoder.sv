@@ -64,6 +64,7 @@ module ofe_cfg_decoder
   logic        ready;
   logic        ready_taken;
   logic        valid_taken;
+  logic        commit_taken;
   logic [31:0] word;
   logic        word_valid;
 
@@ -78,6 +79,9 @@ module ofe_cfg_decoder
   logic        clear_status;
 
   settings_t   staged;
+  logic [1:0]  staged_large;
+  logic        staged_enabled;
+  logic        staged_ok;
   settings_t   pending;
   settings_t   pending_next;
   logic        pending_valid;
@@ -90,6 +94,9 @@ module ofe_cfg_decoder
   logic [4:0]  count [2];
 
   logic [7:0]  events;
+  logic [7:0]  events_seen;
+  logic        clear_seen;
+  logic [7:0]  drop_seen;
   logic [7:0]  flags;
   logic [7:0]  flags_next;
   logic [3:0]  drop_events;
@@ -97,11 +104,11 @@ module ofe_cfg_decoder
   logic [15:0] drop_count_next;
   logic [15:0] drop_base;
   logic [16:0] drop_sum;
+  logic [7:0]  aligned_enabled;
 
   // Register the incoming word
-  // The word arrives late in the cycle from outside the block, so every
-  // input goes straight into a flop and the word is decoded one cycle after
-  // it is taken.
+  // The word arrives late in the cycle from outside the block, so it goes
+  // straight into a flop and is decoded one cycle after it is taken.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       ready <= 1'b0;
@@ -115,6 +122,14 @@ module ofe_cfg_decoder
   always_ff @(posedge core_clk) begin
     word <= cfg_data;
     valid_taken <= cfg_valid;
+  end
+
+  // Recognize a commit on the way in
+  // A commit decoded in the frame start cycle must reach the active settings,
+  // which are placed across the die, in that same cycle. It is therefore
+  // decoded ahead of its flop, where the input path has ample slack.
+  always_ff @(posedge core_clk) begin
+    commit_taken <= cfg_valid && cfg_data == {CODE_COMMIT, 28'd0};
   end
 
   assign word_valid = valid_taken && ready_taken;
@@ -136,10 +151,9 @@ module ofe_cfg_decoder
   assign clear_status = word_valid && clear_ok;
 
   // Check the staged copy on a commit
-  assign commit_accepted = word_valid && commit_ok
-                         && !(staged.two_carriers && (staged.size[0] == SIZE_4096 || staged.size[1] == SIZE_4096))
-                         && staged.antenna_enable != '0;
-  assign commit_rejected = word_valid && commit_ok && !commit_accepted;
+  assign staged_ok = !(staged.two_carriers && staged_large != '0) && staged_enabled;
+  assign commit_accepted = commit_taken && ready_taken && staged_ok;
+  assign commit_rejected = word_valid && commit_ok && !staged_ok;
 
   // Write the staged settings
   always_ff @(posedge core_clk) begin
@@ -158,6 +172,18 @@ module ofe_cfg_decoder
     end else if (word_valid && layout_ok) begin
       staged.antenna_enable <= word[27:20];
       staged.two_carriers <= word[19];
+    end
+  end
+
+  // Keep the commit checks of the staged copy beside the commit decode
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      staged_large <= 2'b01;
+      staged_enabled <= 1'b1;
+    end else if (word_valid && numerology_ok) begin
+      staged_large[word[27]] <= word[26:25] == SIZE_4096;
+    end else if (word_valid && layout_ok) begin
+      staged_enabled <= word[27:20] != '0;
     end
   end
 
@@ -250,7 +276,22 @@ module ofe_cfg_decoder
                    entry_dropped,
                    word_ignored};
 
-  assign flags_next = clear_status ? events : flags | events;
+  // Register the events and the clear
+  // They come from all over the die, so they are taken first and counted in
+  // the next cycle. An event and a clear in one cycle stay together.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      events_seen <= '0;
+      clear_seen <= 1'b0;
+      drop_seen <= '0;
+    end else begin
+      events_seen <= events;
+      clear_seen <= clear_status;
+      drop_seen <= drop;
+    end
+  end
+
+  assign flags_next = clear_seen ? events_seen : flags | events_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -264,11 +305,11 @@ module ofe_cfg_decoder
   always_comb begin
     drop_events = '0;
     for (int ring = 0; ring < 8; ring++) begin
-      drop_events = drop_events + {3'd0, drop[ring]};
+      drop_events = drop_events + {3'd0, drop_seen[ring]};
     end
   end
 
-  assign drop_base = clear_status ? '0 : drop_count;
+  assign drop_base = clear_seen ? '0 : drop_count;
   assign drop_sum = {1'b0, drop_base} + {13'd0, drop_events};
   assign drop_count_next = drop_sum[16] ? '1 : drop_sum[15:0];
 
@@ -294,11 +335,15 @@ module ofe_cfg_decoder
   );
 
   // Report enabled antennas that are aligned
+  // The port flop takes a registered copy, so that it can sit by its port
+  // rather than between the partitions and the settings.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      aligned_enabled <= '0;
       cfg_aligned <= '0;
     end else begin
-      cfg_aligned <= aligned & active.antenna_enable;
+      aligned_enabled <= aligned & active.antenna_enable;
+      cfg_aligned <= aligned_enabled;
     end
   end
 

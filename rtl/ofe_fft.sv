@@ -24,7 +24,7 @@ module ofe_fft (
   // A point's time is the cycle, counted from a symbol's first sample at
   // the input port, in which the point's position counter holds 0. Its start
   // event comes one cycle earlier.
-  localparam int MULTIPLY_CYCLES = 4;
+  localparam int MULTIPLY_CYCLES = 6;
 
   function automatic int span(input int s);
     return 1 << (12 - s);

@@ -30,7 +30,7 @@ module ofe_fft_input
 
   localparam int RINGS = ANTENNAS;
   localparam int GROUPS = 2;
-  localparam int GROUP_RINGS = RINGS / GROUPS;
+  localparam int PAIRS = RINGS / 2;
   localparam int BUS_WIDTH = 50;
 
   // Ask for the next grant this many cycles before the start slot
@@ -39,6 +39,10 @@ module ofe_fft_input
   localparam int LEAD = 4;
 
   logic [RINGS-1:0][BUS_WIDTH-1:0]  ring_bus;
+  logic [PAIRS-1:0][BUS_WIDTH-1:0]  pair_select;
+  logic [PAIRS-1:0][BUS_WIDTH-1:0]  pair_bus;
+  logic [PAIRS-1:0]                 pair_valid;
+  logic [PAIRS-1:0]                 pair_index;
   logic [GROUPS-1:0][BUS_WIDTH-1:0] group_select;
   logic [GROUPS-1:0][1:0]           group_index;
   logic [GROUPS-1:0]                group_valid;
@@ -120,32 +124,45 @@ module ofe_fft_input
     end
   end
 
-  // Select the streaming ring in each half
-  // Only one ring streams at a time, so its valid bit is the select.
+  // Select the streaming ring in each pair, then in each half
+  // Only one ring streams at a time, so its valid bit is the select. The
+  // rings are spread over the die, so each pair is registered before the
+  // halves are merged.
   for (genvar a = 0; a < RINGS; a++) begin : g_bus
     assign ring_bus[a] = {read_first[a], read_carrier[a], read_size[a], read_symbol[a], read_frame[a], read_marked[a], read_iq[a]};
   end
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_select[g] = '0;
-      group_index[g] = '0;
-      for (int r = 0; r < GROUP_RINGS; r++) begin
-        if (read_valid[g * GROUP_RINGS + r]) begin
-          group_select[g] = group_select[g] | ring_bus[g * GROUP_RINGS + r];
-          group_index[g] = group_index[g] | 2'(r);
+    for (int p = 0; p < PAIRS; p++) begin
+      pair_select[p] = '0;
+      for (int r = 0; r < 2; r++) begin
+        if (read_valid[2 * p + r]) begin
+          pair_select[p] = pair_select[p] | ring_bus[2 * p + r];
         end
       end
     end
   end
 
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_select[g] = pair_bus[2 * g] | pair_bus[2 * g + 1];
+      group_index[g] = {pair_valid[2 * g + 1], pair_index[2 * g] | pair_index[2 * g + 1]};
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      pair_valid <= '0;
+      pair_index <= '0;
       group_valid <= '0;
       fft_valid <= 1'b0;
     end else if (!stall) begin
-      group_valid[0] <= |read_valid[GROUP_RINGS-1:0];
-      group_valid[1] <= |read_valid[RINGS-1:GROUP_RINGS];
+      for (int p = 0; p < PAIRS; p++) begin
+        pair_valid[p] <= |read_valid[2 * p +: 2];
+        pair_index[p] <= read_valid[2 * p + 1];
+      end
+      group_valid[0] <= |pair_valid[PAIRS/2-1:0];
+      group_valid[1] <= |pair_valid[PAIRS-1:PAIRS/2];
       fft_valid <= merged_valid;
     end
   end
@@ -158,6 +175,7 @@ module ofe_fft_input
   );
 
   always_ff @(posedge pipe_clk) begin
+    pair_bus <= pair_select;
     group_bus <= group_select;
     group_antenna <= group_index;
     fft_iq <= merged[31:0];

@@ -9,6 +9,10 @@ module ofe_fft_multiplier (
   output logic [31:0]        sample_out
 );
 
+  logic        [31:0] sample;
+  logic signed [16:0] cosine_taken;
+  logic signed [15:0] sine_taken;
+  logic signed [15:0] negative_sine_taken;
   logic signed [15:0] in_i;
   logic signed [15:0] in_q;
   logic signed [8:0]  cosine_low;
@@ -39,17 +43,30 @@ module ofe_fft_multiplier (
   logic        [16:0] high_is;
   logic        [17:0] sum_i;
   logic        [17:0] sum_q;
+  logic        [17:0] total_i;
+  logic        [17:0] total_q;
 
-  assign in_i = sample_in[31:16];
-  assign in_q = sample_in[15:0];
+  // Take the sample and the twiddle factor beside the multiplier
+  // The twiddle comes from a table elsewhere and the sample from the stage,
+  // so both are registered here and the partial products start from local
+  // flops. The extra cycle keeps them aligned.
+  always_ff @(posedge gated_clk) begin
+    sample <= sample_in;
+    cosine_taken <= cosine;
+    sine_taken <= sine;
+    negative_sine_taken <= negative_sine;
+  end
+
+  assign in_i = sample[31:16];
+  assign in_q = sample[15:0];
 
   // split each twiddle factor into a signed high and an unsigned low byte
-  assign cosine_low = $signed({1'b0, cosine[7:0]});
-  assign cosine_high = cosine[16:8];
-  assign sine_low = $signed({1'b0, sine[7:0]});
-  assign sine_high = sine[15:8];
-  assign negative_sine_low = $signed({1'b0, negative_sine[7:0]});
-  assign negative_sine_high = negative_sine[15:8];
+  assign cosine_low = $signed({1'b0, cosine_taken[7:0]});
+  assign cosine_high = cosine_taken[16:8];
+  assign sine_low = $signed({1'b0, sine_taken[7:0]});
+  assign sine_high = sine_taken[15:8];
+  assign negative_sine_low = $signed({1'b0, negative_sine_taken[7:0]});
+  assign negative_sine_high = negative_sine_taken[15:8];
 
   // Register the partial products. Every one fits 24 bits, because the
   // cosine is at most 32768 in magnitude and so its high byte at most 128.
@@ -85,21 +102,27 @@ module ofe_fft_multiplier (
     high_is <= product_is[31:15];
   end
 
-  // add the high parts and saturate
+  // add the high parts
   assign sum_i = {high_ic[16], high_ic} + {high_qs[16], high_qs} + {16'd0, carry_i};
   assign sum_q = {high_qc[16], high_qc} + {high_is[16], high_is} + {16'd0, carry_q};
 
   always_ff @(posedge gated_clk) begin
-    if (sum_i[17:15] == 3'b000 || sum_i[17:15] == 3'b111) begin
-      sample_out[31:16] <= sum_i[15:0];
-    end else if (sum_i[17]) begin
+    total_i <= sum_i;
+    total_q <= sum_q;
+  end
+
+  // saturate
+  always_ff @(posedge gated_clk) begin
+    if (total_i[17:15] == 3'b000 || total_i[17:15] == 3'b111) begin
+      sample_out[31:16] <= total_i[15:0];
+    end else if (total_i[17]) begin
       sample_out[31:16] <= 16'h8000;
     end else begin
       sample_out[31:16] <= 16'h7fff;
     end
-    if (sum_q[17:15] == 3'b000 || sum_q[17:15] == 3'b111) begin
-      sample_out[15:0] <= sum_q[15:0];
-    end else if (sum_q[17]) begin
+    if (total_q[17:15] == 3'b000 || total_q[17:15] == 3'b111) begin
+      sample_out[15:0] <= total_q[15:0];
+    end else if (total_q[17]) begin
       sample_out[15:0] <= 16'h8000;
     end else begin
       sample_out[15:0] <= 16'h7fff;
