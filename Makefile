@@ -1,7 +1,7 @@
 # Garrya-OFE implementation flow
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 PYTHON ?= python3
 
 PROJECT := $(abspath .)
@@ -127,3 +127,70 @@ floorplan-check:
 .PHONY: ci
 ci:
 	NUM_CORES=$(NUM_CORES) bash $(PROJECT)/scripts/ci.sh
+
+# Rebuild of both levels to GDS and their sign-off
+# The partition's placed views are written before its routed ones, which
+# overwrite them, so that the top is built against the routed views.
+backend = $(MAKE) --no-print-directory -f $(PROJECT)/Makefile -f $(PROJECT)/flow/backend.mk NUM_CORES=$(NUM_CORES)
+SIGNOFF_CHECKS := signoff-ofe_antenna checks-ofe_antenna checks-rtl signoff-ofe_top checks-ofe_top
+
+.PHONY: signoff checks-rtl checks-ofe_antenna checks-ofe_top
+
+# Run every verdict and check even after one has failed, and fail at the end
+signoff:
+	+$(backend) abstract-ofe_antenna
+	+$(backend) views-ofe_antenna
+	+$(backend) final-ofe_top
+	+@failed=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; \
+	  $(backend) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
+# Project checks that the sign-off command does not make, each with a work
+# folder in the build
+signoff_out := $(BUILD)/signoff
+checks = $(BUILD)/checks
+antenna_final := $(call results,ofe_antenna)/6_final
+top_final := $(call results,ofe_top)/6_final
+macro_libs := $(foreach macro,fakeram7_256x256 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# One corner a session, on the partition's routed database and SPEF
+antenna_timing = TIMING_CORNER=$(1) TIMING_ODB=$(antenna_final).odb TIMING_SPEF=$(antenna_final).spef \
+  TIMING_SDC=$(PROJECT)/constraints/ofe_antenna.func.sdc GRAY_BUSES=2 \
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(PROJECT)/scripts/$(2)
+
+# Flat top from both levels' sign-off netlists and parasitics
+top_timing = TIMING_CORNER=$(1) TIMING_TOP=ofe_top GRAY_BUSES=16 \
+  TIMING_SDC=$(PROJECT)/constraints/ofe_top.func.sdc TIMING_EXTRA_SDC=$(PROJECT)/constraints/ofe_top.flat.tcl \
+  TIMING_EXTRA_LIBS='$(macro_libs)' \
+  TIMING_NETLISTS='$(signoff_out)/antenna_full/layout/final.v $(signoff_out)/top_full/layout/final.v' \
+  TIMING_SPEF=$(signoff_out)/top_full/parasitics/$(1).spef \
+  TIMING_BLOCK_SPEF=$(signoff_out)/antenna_full/parasitics/$(1).spef \
+  sta -no_init -exit $(PROJECT)/scripts/$(2)
+
+# Four-state reset simulation and crossing latency, on the RTL
+checks-rtl:
+	$(PYTHON) $(PROJECT)/scripts/xcheck_sim.py --work $(checks)/xcheck
+	bash $(PROJECT)/scripts/crossing_latency.sh
+
+# Scan shift, Gray buses, clock trees, Vt share and utilization
+checks-ofe_antenna:
+	$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_antenna $(antenna_final).odb
+	$(call antenna_timing,slow,gray_report.tcl)
+	$(call antenna_timing,fast,gray_report.tcl)
+	$(call antenna_timing,slow,clock_report.tcl)
+	$(call antenna_timing,fast,clock_report.tcl)
+	$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_antenna $(antenna_final).odb
+
+# Scan shift through the partitions, flat timing with the Gray buses and
+# clock trees of both levels, Vt share and channels
+checks-ofe_top:
+	$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_top --block ofe_antenna=$(antenna_final).odb $(top_final).odb
+	$(call top_timing,slow,flat_timing.tcl)
+	$(call top_timing,fast,flat_timing.tcl)
+	$(call top_timing,slow,gray_report.tcl)
+	$(call top_timing,fast,gray_report.tcl)
+	$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_top $(top_final).odb

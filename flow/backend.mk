@@ -3,13 +3,13 @@
 antenna_results := $(call results,ofe_antenna)
 antenna_reports := $(call reports,ofe_antenna)
 antenna_orfs := $(call orfs,ofe_antenna) CONSTRAINTS_SDC=$(call sdc,ofe_antenna)
-antenna_inputs := $(call sdc,ofe_antenna) $(call sdc_support,ofe_antenna) $(call config,ofe_antenna)
+antenna_inputs := $(call sdc,ofe_antenna) $(PROJECT)/constraints/ofe_antenna.shift.sdc $(call sdc_support,ofe_antenna) $(call config,ofe_antenna)
 antenna_signoff := $(BUILD)/signoff/antenna_full
 
 # Clock tree settings
 # Timing repair moves into POST_CTS_TCL, after the constraints are read
 # again with the tree built. The tree uses LVT buffers, the first Vt.
-CTS_SCRIPTS := $(call hooks,cts_clock_wire.tcl cts_repair.tcl)
+CTS_SCRIPTS := $(call hooks,cts_clock_wire.tcl cts_repair.tcl shift_hold.tcl)
 CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(call hooks,cts_clock_wire.tcl) POST_CTS_TCL=$(call hooks,cts_repair.tcl) \
   CTS_BUF_LIST='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L'
@@ -30,7 +30,9 @@ cts-ofe_antenna: place-ofe_antenna
 	  $(foreach file,$(call stamp,ofe_antenna,place) $(antenna_inputs) $(CTS_SCRIPTS),--input $(file)) \
 	  --result $(antenna_results)/4_cts.odb \
 	  --clear '$(antenna_results)/4_*' \
-	  --run "$(antenna_orfs) $(CTS_SETTINGS) do-cts"
+	  --run "$(antenna_orfs) $(CTS_SETTINGS) do-cts" \
+	  --run "cp $(PROJECT)/constraints/ofe_antenna.shift.sdc $(antenna_results)/4_shift.sdc" \
+	  --run "$(antenna_orfs) RUN_SCRIPT=$(call hooks,shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold run"
 
 # Global route with repair, detailed route and filler cells
 route-ofe_antenna: cts-ofe_antenna
@@ -68,3 +70,5 @@ image-routed-ofe_antenna: final-ofe_antenna
 	@mkdir -p $(PROJECT)/runs
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(antenna_results)/6_final.odb IMAGE_PNG=$(PROJECT)/runs/ofe_antenna_routed.png \
 	  openroad -no_init -no_splash -exit $(call hooks,route_image.tcl)
+
+include $(PROJECT)/flow/backend_top.mk

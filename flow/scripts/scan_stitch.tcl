@@ -74,6 +74,27 @@ proc center { inst } {
     [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
+# Put a buffer at a port's pin between the net and the logic. For an input
+# the buffer drives a new net that is returned; for an output it drives the
+# port's net from the given one.
+proc port_buffer { bterm net name output } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  if { [$bterm getIoType] == "INPUT" } {
+    set output [odb::dbNet_create $block $output]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Group the scan flops by clock root
 set domains [dict create]
 set roots [dict create]
@@ -147,18 +168,24 @@ foreach port [dict keys $domains] {
       utl::error FLW 921 "Scan stitch: no scan_in or scan_out for chain $chain"
     }
 
+    # buffer scan_in at its pin, as the placer did for the other inputs
+    set previous [port_buffer $scan_in [$scan_in getNet] "scan_in_buffer_$chain" "scan_in_buffered_$chain"]
+
     # link the flops from scan_in to scan_out
-    set previous [$scan_in getNet]
     foreach inst $order {
       set si [$inst findITerm SI]
       $si disconnect
       $si connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+
+    # drive scan_out from a buffer at its pin
     set old [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     remove_dangling $old
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    $scan_out connect $port_net
+    port_buffer $scan_out $previous "scan_out_buffer_$chain" $port_net
 
     puts "Scan stitch: chain $chain on $port, [llength $order] flops"
   }
@@ -189,9 +216,9 @@ proc buffer_by_location { net max_fanout level } {
     set column [lsort -real -index 2 [lrange $loads [expr { $stripe * $per_stripe }] [expr { ($stripe + 1) * $per_stripe - 1 }]]]
     for { set first 0 } { $first < [llength $column] } { incr first $max_fanout } {
       set group [lrange $column $first [expr { $first + $max_fanout - 1 }]]
-      set name "[$net getName]_tree${level}_$count"
-      set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      # name buffers and nets apart, since a netlist may not give both one name
+      set buffer [odb::dbInst_create $block $master "[$net getName]_buffer${level}_$count"]
+      set branch [odb::dbNet_create $block "[$net getName]_tree${level}_$count"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $branch
       set sum_x 0.0

@@ -1,0 +1,66 @@
+# ofe_top back end, from the clock tree to sign-off
+
+top_results := $(call results,ofe_top)
+# The hooks write their own timing reports, so the stock metrics reports
+# are left out, which saves about half a minute a stage
+top_orfs := $(call orfs,ofe_top) CONSTRAINTS_SDC=$(call sdc,ofe_top) SKIP_REPORT_METRICS=1
+top_inputs := $(call sdc,ofe_top) $(call sdc_support,ofe_top) $(call config,ofe_top)
+top_signoff := $(BUILD)/signoff/top_full
+
+# Clock tree settings
+# The SRAMs leave their clock nets before the tree is built and join the
+# register tree after it, ahead of timing repair in POST_CTS_TCL. Buffers
+# 120 um apart on the trunks took 25 to 40 ps off the insertion across the
+# 735 um die.
+TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_cts_repair.tcl)
+TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 CTS_BUF_DISTANCE=120 \
+  PRE_CTS_TCL=$(call hooks,top_cts_macros.tcl) POST_CTS_TCL=$(call hooks,top_cts_repair.tcl) \
+  CTS_BUF_LIST='BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L'
+
+# Routing settings
+TOP_ROUTE_SCRIPTS := $(call hooks,top_route_setup.tcl)
+TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(call hooks,top_route_setup.tcl)
+
+TOP_FINAL_SCRIPTS := $(call hooks,top_final_layers.tcl top_route_report.tcl)
+TOP_FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(call hooks,top_final_layers.tcl)
+
+.PHONY: cts-ofe_top route-ofe_top final-ofe_top signoff-ofe_top image-routed-ofe_top
+
+# Clock tree, SRAM clocks and repair at both corners
+cts-ofe_top: place-ofe_top
+	@$(call stage,ofe_top,cts) \
+	  $(foreach file,$(call stamp,ofe_top,place) $(top_inputs) $(TOP_CTS_SCRIPTS),--input $(file)) \
+	  --result $(top_results)/4_cts.odb \
+	  --clear '$(top_results)/4_*' \
+	  --run "$(top_orfs) $(TOP_CTS_SETTINGS) do-cts"
+
+# Global route with repair, detailed route and filler cells
+route-ofe_top: cts-ofe_top
+	@$(call stage,ofe_top,route) \
+	  $(foreach file,$(call stamp,ofe_top,cts) $(top_inputs) $(TOP_ROUTE_SCRIPTS),--input $(file)) \
+	  --result $(top_results)/5_route.odb \
+	  --clear '$(top_results)/5_*' --clear '$(top_results)/route.guide' \
+	  --run "$(top_orfs) $(TOP_ROUTE_SETTINGS) do-route"
+
+# Density fill, extraction, final database, GDS with the partitions' own,
+# and the routed report
+final-ofe_top: route-ofe_top
+	@$(call stage,ofe_top,final) \
+	  $(foreach file,$(call stamp,ofe_top,route) $(call stamp,ofe_antenna,final) $(top_inputs) $(TOP_FINAL_SCRIPTS),--input $(file)) \
+	  --result $(top_results)/6_final.odb --result $(top_results)/6_final.gds \
+	  --clear '$(top_results)/6_*' \
+	  --run "$(top_orfs) $(TOP_FINAL_SETTINGS) do-finish" \
+	  --run "$(top_orfs) do-gds" \
+	  --run "$(top_orfs) RUN_SCRIPT=$(call hooks,top_route_report.tcl) RUN_LOG_NAME_STEM=6_report_routed run"
+
+# Sign-off of the routed top, which reads the partition's own run
+signoff-ofe_top: final-ofe_top
+	@$(call stage,ofe_top,signoff) \
+	  $(foreach file,$(call stamp,ofe_top,final) $(antenna_signoff)/report.json $(wildcard $(PROJECT)/signoff/ofe_top*.toml) $(PROJECT)/designs/ofe_top.json,--input $(file)) \
+	  --result $(top_signoff)/report.json \
+	  --run "cd $(PROJECT) && signoff run signoff/ofe_top.toml -j $(NUM_CORES) --out $(top_signoff)"
+
+image-routed-ofe_top: final-ofe_top
+	@mkdir -p $(PROJECT)/runs
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(top_results)/6_final.odb IMAGE_PNG=$(PROJECT)/runs/ofe_top_routed.png \
+	  openroad -no_init -no_splash -exit $(call hooks,route_image.tcl)

@@ -1,0 +1,50 @@
+# Top clock tree setup
+
+# Estimate clock nets on M5, where the tree is routed with M4, since the
+# platform's 51 ohm/um clock wire is nearly three times M5's resistance.
+set_wire_rc -clock -layer M5
+puts "Clock wires estimated as M5"
+
+# Find the SRAMs' clock pins
+set ::sram_clock_pins {}
+set clock_terms [dict create]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if { ![string match fake* $master_name] } {
+    continue
+  }
+  if { ![dict exists $clock_terms $master_name] } {
+    set names {}
+    foreach lib_pin [get_lib_pins -quiet */$master_name/*] {
+      if { [get_property $lib_pin is_clock] } {
+        lappend names [get_name $lib_pin]
+      }
+    }
+    if { [llength $names] == 0 } {
+      error "No clock pin found in the Liberty view of $master_name"
+    }
+    dict set clock_terms $master_name [lsort -unique $names]
+  }
+  foreach term_name [dict get $clock_terms $master_name] {
+    set iterm [$inst findITerm $term_name]
+    set net [$iterm getNet]
+    if { $net != "NULL" } {
+      lappend ::sram_clock_pins [list [$inst getName] $term_name [$net getName]]
+    }
+  }
+}
+
+if { [llength $::sram_clock_pins] == 0 } {
+  error "No SRAM clock pins found on a clock net"
+}
+
+# Take the SRAMs off their clock nets until the tree is built. The tree
+# builder would put them on one macro tree with the partitions, clocked apart
+# from the registers, so POST_CTS_TCL hangs each on the register tree.
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name term_name net_name
+  [[$block findInst $inst_name] findITerm $term_name] disconnect
+}
+puts "Took [llength $::sram_clock_pins] SRAM clock pins off their nets"
