@@ -49,6 +49,46 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - 17,395 (and 135,338 of macros)
+   * - route-1
+     - af75f4b
+     - ofe_antenna
+     - GDS, sign-off run
+     - +2.7
+     - 0
+     - +1.7
+     - 0
+     - 0 (sign-off drc passed)
+     - 3,217
+   * - route-2
+     - 8894504
+     - ofe_antenna
+     - GDS, sign-off run
+     - +13.1
+     - 0
+     - +1.1 (shift mode -8.2 at sign-off)
+     - 0
+     - 0 (sign-off drc passed)
+     - 3,247
+   * - place-4
+     - b4e8f83
+     - ofe_top
+     - placement (trial, partition views from placement)
+     - -171.8
+     - -50,703
+     - -12.2
+     - not run
+     - not run
+     - not recorded
+   * - place-5
+     - 9489ddd
+     - ofe_top
+     - placement
+     - -135.2
+     - -19,120
+     - -12.4
+     - not run
+     - not run
+     - 18,934 (and 95,925 of macros)
 
 Records of the runs that decided something are in the .rst files beside
 this table.
