@@ -22,7 +22,7 @@ FINAL_SCRIPTS := $(call hooks,route_report.tcl)
 VIEW_SCRIPTS := $(call hooks,views.tcl)
 antenna_views := $(addprefix $(antenna_results)/ofe_antenna,.lef _slow.lib _fast.lib _typ.lib)
 
-.PHONY: cts-ofe_antenna route-ofe_antenna final-ofe_antenna views-ofe_antenna signoff-ofe_antenna image-routed-ofe_antenna
+.PHONY: cts-ofe_antenna route-ofe_antenna eco-ofe_antenna final-ofe_antenna views-ofe_antenna signoff-ofe_antenna image-routed-ofe_antenna
 
 # Clock tree and repair at both corners
 cts-ofe_antenna: place-ofe_antenna
@@ -42,10 +42,22 @@ route-ofe_antenna: cts-ofe_antenna
 	  --clear '$(antenna_results)/5_*' --clear '$(antenna_results)/route.guide' \
 	  --run "$(antenna_orfs) $(ROUTE_SETTINGS) do-route"
 
+# Hold ECO on the routed database, which the stage keeps aside so that a
+# rerun starts from the route and not from its own result
+ECO_SCRIPTS := $(call hooks,eco.tcl)
+
+eco-ofe_antenna: route-ofe_antenna
+	@$(call stage,ofe_antenna,eco) \
+	  $(foreach file,$(call stamp,ofe_antenna,route) $(antenna_inputs) $(ECO_SCRIPTS),--input $(file)) \
+	  --result $(antenna_results)/5_4_routed.odb --result $(antenna_results)/5_route.odb \
+	  --clear '$(antenna_results)/5_4_eco*' \
+	  --run "test -f $(antenna_results)/5_4_routed.odb || cp $(antenna_results)/5_route.odb $(antenna_results)/5_4_routed.odb" \
+	  --run "$(antenna_orfs) ECO_SDC=4_shift.sdc RUN_SCRIPT=$(call hooks,eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run"
+
 # Density fill, extraction, final database, GDS and the routed report
-final-ofe_antenna: route-ofe_antenna
+final-ofe_antenna: eco-ofe_antenna
 	@$(call stage,ofe_antenna,final) \
-	  $(foreach file,$(call stamp,ofe_antenna,route) $(antenna_inputs) $(FINAL_SCRIPTS),--input $(file)) \
+	  $(foreach file,$(call stamp,ofe_antenna,eco) $(antenna_inputs) $(FINAL_SCRIPTS),--input $(file)) \
 	  --result $(antenna_results)/6_final.odb --result $(antenna_results)/6_final.gds \
 	  --clear '$(antenna_results)/6_*' \
 	  --run "$(antenna_orfs) do-finish" \

@@ -113,3 +113,20 @@ passed: scan shift through both chains (3,784 flops), Gray buses at SS
 (skew 58.8 ps, delay 267.0 ps at most) and FF, core_clk insertion 229.3 to
 264.5 ps (skew 35.2) and lane_clk 120.6 to 125.0 ps at SS, SLVT 17.1% and
 utilization 57.2%.
+
+Hold ECO
+--------
+
+The last shift-mode miss was taken by a scripted ECO stage on the routed
+database (``eco-ofe_antenna``, ``flow/scripts/eco.tcl``). A first version
+inserted hold buffers with ``repair_timing`` and rerouted the changed nets
+incrementally. Its detailed route started at 184,425 markers (190,803 with a
+single inserted buffer and only two nets unrouted, and again with the other
+nets' guides cleared), because the router judged the whole die's wiring
+again, and it was stopped. The stage that stands swaps the port buffer of
+``scan_in[0]`` (BUFx2, LVT) for its RVT twin, which has the same footprint
+and pins, so no wire changes: every net's wiring was compared equal before
+and after. The flow's extraction then reads +4.6 ps on that endpoint
+(-2.4 ps before), functional timing is unchanged (routed report equal), and
+the stage stops with an error when the endpoint keeps less than 3 ps, which
+it did when run with the swap left out.

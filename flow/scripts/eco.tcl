@@ -1,0 +1,47 @@
+# Hold ECO on the routed database
+
+# Load the routed design with the stage's constraints
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_routed.odb $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+source [file join [file dirname $::env(CONSTRAINTS_SDC)] $::env(DESIGN_NAME).electrical.tcl]
+
+# Swap the scan input's port buffer to its RVT twin
+# Sign-off misses hold from scan_in[0] to the first flop of its chain by
+# 8.2 ps at SS and 1.7 ps at FF. The twin has the same footprint and pins,
+# so the routed wires stay as they are.
+replace_cell scan_in_buffer_0 BUFx2_ASAP7_75t_R
+check_placement -verbose
+
+# Save the database before extraction, which rewrites the wires' encoding
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Report the endpoint at both corners
+set endpoint [get_pins {u_deskew/g_entry\[43\].stored\[6\]$_DFF_P_/SI}]
+puts "ECO after the swap ($::env(ECO_SDC))"
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -path_delay min -through $endpoint -corner $corner -format end -digits 1
+}
+
+# Stop unless the endpoint keeps 3 ps
+# Sign-off reads this path 2.5 ps shorter than the flow at FF and 5.8 ps
+# shorter at SS, where the swap adds three times as much delay.
+set slack [get_property $endpoint slack_min]
+puts "ECO: hold slack at [get_full_name $endpoint] is [format %.1f $slack] ps"
+if { $slack < 3.0 } {
+  error "ECO: hold slack [format %.1f $slack] ps at [get_full_name $endpoint] is under 3 ps"
+}
+
+# Hand on the checked database
+file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
