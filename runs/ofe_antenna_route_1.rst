@@ -130,3 +130,11 @@ and after. The flow's extraction then reads +4.6 ps on that endpoint
 (-2.4 ps before), functional timing is unchanged (routed report equal), and
 the stage stops with an error when the endpoint keeps less than 3 ps, which
 it did when run with the swap left out.
+
+The sign-off run on the database after the ECO (commit b6f4465, made with
+``--record``, figures in runs/signoff.csv) passed 25 checks, slack among
+them with a worst setup slack of +10.1 ps and hold of +1.1 ps, and ended
+``SIGNOFF OPEN ofe_antenna``: its one failing item is the rtl comparison of
+the rotator registers, which stands in the pending list as a fault of the
+check (it guesses a register without reset constant only at 0, while
+synthesis tied the constant-1 angle bits off).

@@ -69,6 +69,16 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 (sign-off drc passed)
      - 3,247
+   * - route-2, hold ECO
+     - b6f4465
+     - ofe_antenna
+     - GDS, sign-off OPEN (rtl only, tool row)
+     - +10.1 (sign-off)
+     - 0
+     - +1.1 (sign-off, both modes)
+     - 0
+     - 0 (sign-off drc passed)
+     - 3,247
    * - place-4
      - b4e8f83
      - ofe_top
