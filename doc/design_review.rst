@@ -88,8 +88,9 @@ Plan review
      - Medium
      - In shift only ``scan_mode`` is held, and ``scan_en`` is timed on
        scan_clk.
-     - Sign-off timing in shift mode and the scan shift simulation, both
-       not run yet.
+     - Sign-off timing in shift mode and the scan shift simulation. Both
+       pass on the routed partition (run route-2 with its hold ECO, which
+       the shift mode called for); the top's are not run yet.
    * - R9
      - The locked cell figures are twice the planned sizes.
      - High, as raised
@@ -110,7 +111,9 @@ Plan review
      - Compare ``macro_power_mw`` of the first power run with the 56 mW
        that the requirements assume, and drop the views' own power tables
        in run-time copies if both are counted.
-     - The first sign-off run with power and IR at each level.
+     - The first sign-off run with power and IR at each level. The
+       partition holds no macro, and its power and IR passed; the top's
+       run, which holds all 44 macros, is not made yet.
 
 Second reading
 --------------
