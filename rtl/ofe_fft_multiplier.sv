@@ -9,102 +9,153 @@ module ofe_fft_multiplier (
   output logic [31:0]        sample_out
 );
 
-  logic        [31:0] sample;
-  logic signed [16:0] cosine_taken;
-  logic signed [15:0] sine_taken;
-  logic signed [15:0] negative_sine_taken;
-  logic signed [15:0] in_i;
-  logic signed [15:0] in_q;
-  logic signed [8:0]  cosine_low;
-  logic signed [8:0]  cosine_high;
-  logic signed [8:0]  sine_low;
-  logic signed [7:0]  sine_high;
-  logic signed [8:0]  negative_sine_low;
-  logic signed [7:0]  negative_sine_high;
-  logic signed [23:0] partial_ic_low;
-  logic signed [23:0] partial_ic_high;
-  logic signed [23:0] partial_qs_low;
-  logic signed [23:0] partial_qs_high;
-  logic signed [23:0] partial_qc_low;
-  logic signed [23:0] partial_qc_high;
-  logic signed [23:0] partial_is_low;
-  logic signed [23:0] partial_is_high;
-  logic        [31:0] product_ic;
-  logic        [31:0] product_qs;
-  logic        [31:0] product_qc;
-  logic        [31:0] product_is;
-  logic        [16:0] low_i;
-  logic        [16:0] low_q;
-  logic        [1:0]  carry_i;
-  logic        [1:0]  carry_q;
-  logic        [16:0] high_ic;
-  logic        [16:0] high_qs;
-  logic        [16:0] high_qc;
-  logic        [16:0] high_is;
+  logic signed [16:0] cosine_ic;
+  logic signed [16:0] cosine_qc;
+  logic signed [15:0] sine_qs;
+  logic signed [15:0] negative_sine_is;
+  logic signed [21:0] slice_ic_0;
+  logic signed [21:0] slice_ic_1;
+  logic signed [19:0] slice_ic_2;
+  logic signed [21:0] slice_qs_0;
+  logic signed [21:0] slice_qs_1;
+  logic signed [19:0] slice_qs_2;
+  logic signed [21:0] slice_qc_0;
+  logic signed [21:0] slice_qc_1;
+  logic signed [19:0] slice_qc_2;
+  logic signed [21:0] slice_is_0;
+  logic signed [21:0] slice_is_1;
+  logic signed [19:0] slice_is_2;
+  logic        [16:0] low_ic;
+  logic        [16:0] low_qs;
+  logic        [16:0] low_qc;
+  logic        [16:0] low_is;
+  logic signed [16:0] high_ic;
+  logic signed [16:0] high_qs;
+  logic signed [16:0] high_qc;
+  logic signed [16:0] high_is;
+  logic        [17:0] low_i;
+  logic        [17:0] low_q;
+  logic        [2:0]  carry_i;
+  logic        [2:0]  carry_q;
+  logic signed [16:0] high_ic_taken;
+  logic signed [16:0] high_qs_taken;
+  logic signed [16:0] high_qc_taken;
+  logic signed [16:0] high_is_taken;
   logic        [17:0] sum_i;
   logic        [17:0] sum_q;
   logic        [17:0] total_i;
   logic        [17:0] total_q;
 
   // Take the sample and the twiddle factor beside the multiplier
-  // The twiddle comes from a table elsewhere and the sample from the stage,
-  // so both are registered here and the partial products start from local
-  // flops. The extra cycle keeps them aligned.
-  always_ff @(posedge gated_clk) begin
-    sample <= sample_in;
-    cosine_taken <= cosine;
-    sine_taken <= sine;
-    negative_sine_taken <= negative_sine;
+  // Every slice product gets its own copy of the sample, so a sample flop
+  // drives about eight loads, and every product its own copy of the twiddle.
+  // The keep attribute stops synthesis from merging the copies.
+  for (genvar slice = 0; slice < 3; slice++) begin : g_slice
+    logic signed [15:0] in_ic;
+    logic signed [15:0] in_qs;
+    logic signed [15:0] in_qc;
+    logic signed [15:0] in_is;
+
+    (* keep *)
+    always_ff @(posedge gated_clk) begin
+      in_ic <= sample_in[31:16];
+      in_qs <= sample_in[15:0];
+      in_qc <= sample_in[15:0];
+      in_is <= sample_in[31:16];
+    end
   end
 
-  assign in_i = sample[31:16];
-  assign in_q = sample[15:0];
-
-  // split each twiddle factor into a signed high and an unsigned low byte
-  assign cosine_low = $signed({1'b0, cosine_taken[7:0]});
-  assign cosine_high = cosine_taken[16:8];
-  assign sine_low = $signed({1'b0, sine_taken[7:0]});
-  assign sine_high = sine_taken[15:8];
-  assign negative_sine_low = $signed({1'b0, negative_sine_taken[7:0]});
-  assign negative_sine_high = negative_sine_taken[15:8];
-
-  // Register the partial products. Every one fits 24 bits, because the
-  // cosine is at most 32768 in magnitude and so its high byte at most 128.
+  (* keep *)
   always_ff @(posedge gated_clk) begin
-    partial_ic_low <= in_i * cosine_low;
-    partial_ic_high <= in_i * cosine_high;
-    partial_qs_low <= in_q * sine_low;
-    partial_qs_high <= in_q * sine_high;
-    partial_qc_low <= in_q * cosine_low;
-    partial_qc_high <= in_q * cosine_high;
-    partial_is_low <= in_i * negative_sine_low;
-    partial_is_high <= in_i * negative_sine_high;
+    cosine_ic <= cosine;
+    cosine_qc <= cosine;
+    sine_qs <= sine;
+    negative_sine_is <= negative_sine;
   end
 
-  // sum the halves into the full products
+  // Multiply the sample by one twiddle slice
+  // The rows are summed by full adders ahead of a single carry-propagate
+  // adder. In a signed slice the row of the sign bit weighs negative, so it
+  // holds the inverted sample and a one is added in a row of its own. A
+  // sign bit of 6 marks an unsigned slice.
+  function automatic logic [21:0] slice_product(input logic signed [15:0] sample,
+                                                input logic [5:0] slice,
+                                                input int sign_bit);
+    logic [21:0] row [7];
+    logic [21:0] sum [5];
+    logic [21:0] carry [5];
+
+    for (int k = 0; k < 6; k++) begin
+      if (k > sign_bit || !slice[k]) begin
+        row[k] = 22'd0;
+      end else if (k == sign_bit) begin
+        row[k] = ~22'(sample) << k;
+      end else begin
+        row[k] = 22'(sample) << k;
+      end
+    end
+    row[6] = (sign_bit < 6 && slice[sign_bit % 6]) ? 22'(1) << sign_bit : 22'd0;
+
+    sum[0] = row[0] ^ row[1] ^ row[2];
+    carry[0] = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+    sum[1] = row[3] ^ row[4] ^ row[5];
+    carry[1] = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+    sum[2] = sum[0] ^ carry[0] ^ sum[1];
+    carry[2] = ((sum[0] & carry[0]) | (sum[0] & sum[1]) | (carry[0] & sum[1])) << 1;
+    sum[3] = carry[1] ^ row[6] ^ sum[2];
+    carry[3] = ((carry[1] & row[6]) | (carry[1] & sum[2]) | (row[6] & sum[2])) << 1;
+    sum[4] = sum[3] ^ carry[3] ^ carry[2];
+    carry[4] = ((sum[3] & carry[3]) | (sum[3] & carry[2]) | (carry[3] & carry[2])) << 1;
+    return sum[4] + carry[4];
+  endfunction
+
+  // Register the slice products
+  // Each twiddle is cut into two unsigned 6-bit slices and a signed top
+  // slice. The top slice of the cosine is at most 8 in magnitude, because
+  // the cosine is at most 32768, so its products fit 20 bits.
   always_ff @(posedge gated_clk) begin
-    product_ic <= {partial_ic_high, 8'd0} + {{8{partial_ic_low[23]}}, partial_ic_low};
-    product_qs <= {partial_qs_high, 8'd0} + {{8{partial_qs_low[23]}}, partial_qs_low};
-    product_qc <= {partial_qc_high, 8'd0} + {{8{partial_qc_low[23]}}, partial_qc_low};
-    product_is <= {partial_is_high, 8'd0} + {{8{partial_is_low[23]}}, partial_is_low};
+    slice_ic_0 <= slice_product(g_slice[0].in_ic, cosine_ic[5:0], 6);
+    slice_ic_1 <= slice_product(g_slice[1].in_ic, cosine_ic[11:6], 6);
+    slice_ic_2 <= 20'(slice_product(g_slice[2].in_ic, 6'(cosine_ic[16:12]), 4));
+    slice_qs_0 <= slice_product(g_slice[0].in_qs, sine_qs[5:0], 6);
+    slice_qs_1 <= slice_product(g_slice[1].in_qs, sine_qs[11:6], 6);
+    slice_qs_2 <= 20'(slice_product(g_slice[2].in_qs, 6'(sine_qs[15:12]), 3));
+    slice_qc_0 <= slice_product(g_slice[0].in_qc, cosine_qc[5:0], 6);
+    slice_qc_1 <= slice_product(g_slice[1].in_qc, cosine_qc[11:6], 6);
+    slice_qc_2 <= 20'(slice_product(g_slice[2].in_qc, 6'(cosine_qc[16:12]), 4));
+    slice_is_0 <= slice_product(g_slice[0].in_is, negative_sine_is[5:0], 6);
+    slice_is_1 <= slice_product(g_slice[1].in_is, negative_sine_is[11:6], 6);
+    slice_is_2 <= 20'(slice_product(g_slice[2].in_is, 6'(negative_sine_is[15:12]), 3));
   end
 
-  // add the low 15 bits with the rounding constant, keep the carries
-  assign low_i = {2'b00, product_ic[14:0]} + {2'b00, product_qs[14:0]} + 17'h04000;
-  assign low_q = {2'b00, product_qc[14:0]} + {2'b00, product_is[14:0]} + 17'h04000;
+  // add the slices below and above bit 15 apart
+  always_ff @(posedge gated_clk) begin
+    low_ic <= {2'b00, slice_ic_0[14:0]} + {2'b00, slice_ic_1[8:0], 6'd0} + {2'b00, slice_ic_2[2:0], 12'd0};
+    low_qs <= {2'b00, slice_qs_0[14:0]} + {2'b00, slice_qs_1[8:0], 6'd0} + {2'b00, slice_qs_2[2:0], 12'd0};
+    low_qc <= {2'b00, slice_qc_0[14:0]} + {2'b00, slice_qc_1[8:0], 6'd0} + {2'b00, slice_qc_2[2:0], 12'd0};
+    low_is <= {2'b00, slice_is_0[14:0]} + {2'b00, slice_is_1[8:0], 6'd0} + {2'b00, slice_is_2[2:0], 12'd0};
+    high_ic <= 17'($signed(slice_ic_0[21:15])) + 17'($signed(slice_ic_1[21:9])) + 17'($signed(slice_ic_2[19:3]));
+    high_qs <= 17'($signed(slice_qs_0[21:15])) + 17'($signed(slice_qs_1[21:9])) + 17'($signed(slice_qs_2[19:3]));
+    high_qc <= 17'($signed(slice_qc_0[21:15])) + 17'($signed(slice_qc_1[21:9])) + 17'($signed(slice_qc_2[19:3]));
+    high_is <= 17'($signed(slice_is_0[21:15])) + 17'($signed(slice_is_1[21:9])) + 17'($signed(slice_is_2[19:3]));
+  end
+
+  // add the low parts with the rounding constant, keep the carries
+  assign low_i = {1'b0, low_ic} + {1'b0, low_qs} + 18'h04000;
+  assign low_q = {1'b0, low_qc} + {1'b0, low_is} + 18'h04000;
 
   always_ff @(posedge gated_clk) begin
-    carry_i <= low_i[16:15];
-    carry_q <= low_q[16:15];
-    high_ic <= product_ic[31:15];
-    high_qs <= product_qs[31:15];
-    high_qc <= product_qc[31:15];
-    high_is <= product_is[31:15];
+    carry_i <= low_i[17:15];
+    carry_q <= low_q[17:15];
+    high_ic_taken <= high_ic;
+    high_qs_taken <= high_qs;
+    high_qc_taken <= high_qc;
+    high_is_taken <= high_is;
   end
 
   // add the high parts
-  assign sum_i = {high_ic[16], high_ic} + {high_qs[16], high_qs} + {16'd0, carry_i};
-  assign sum_q = {high_qc[16], high_qc} + {high_is[16], high_is} + {16'd0, carry_q};
+  assign sum_i = 18'(high_ic_taken) + 18'(high_qs_taken) + {15'd0, carry_i};
+  assign sum_q = 18'(high_qc_taken) + 18'(high_is_taken) + {15'd0, carry_q};
 
   always_ff @(posedge gated_clk) begin
     total_i <= sum_i;
