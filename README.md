@@ -63,7 +63,8 @@ clock trees, flat timing, SLVT share, utilization and channels), which pass
 on the partition.
 
 Open: the top's cell count and placed timing (the five twiddle multipliers
-miss by up to 135 ps), its clock tree (the core_clk pin on the north edge
+missed by up to 135 ps at place-5; commit eb4cc7e rebuilds them from
+three slice products, and its placement has not been read yet), its clock tree (the core_clk pin on the north edge
 leaves the partitions' flops at 810 ps or later against 600), routing, GDS
 and sign-off run; flat timing and the scan shift through the top; the
 partition's RTL comparison, which the sign-off command cannot decide for
