@@ -84,3 +84,13 @@ and a rippled final adder of about 20 cells to a half-product register::
 The next step is a product that ends in carry-save form in one stage and
 adds in the next, with the sample register duplicated for its fanout. This
 has not been run.
+
+Place-6 (commit eb4cc7e) carried the third round: each product takes three
+slices of its twiddle from its own copy of the sample register, and the
+slices are summed in the next stage, with the latency unchanged. It read a
+worst slack of -39.7 ps and a TNS of -0.4 ns, hold -12.3 ps before hold
+repair, and 116,708 cells at synthesis. The multipliers no longer appear
+among the worst paths, which now run from the core reset pipeline to the
+twiddle generator (-39.7 ps) and from the FFT's busy count to the SRAM
+delay words (-35.1 ps). This is within the -41 ps aim. The clock tree,
+which will move every figure, is not built yet.

@@ -99,6 +99,16 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - 18,934 (and 95,925 of macros)
+   * - place-6
+     - eb4cc7e
+     - ofe_top
+     - placement
+     - -39.7
+     - -398
+     - -12.3
+     - not run
+     - not run
+     - 18,732 (and 95,925 of macros)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

@@ -14,7 +14,7 @@ top `ofe_top` with 44 SRAM macros.
 The picture is the partition after detailed routing (run route-2). The top
 after placement, with the partitions along the south edge, the ring macros
 behind them and the FFT macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-5).
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-6).
 
 The design is not signed off. The partition has been taken to GDS, with a
 hold ECO on its routed database, and through a full sign-off run whose only
@@ -36,9 +36,9 @@ and is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutants at 9489ddd | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | coverage at 9489ddd | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 18,401 logic cells at synthesis, 22,465 routed | route-2 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 114,190 cells at synthesis | place-5 | open |
+| Top size (planned 38,000) | at most 57,000 cells | 116,708 cells at synthesis | place-6 | open |
 | Partition setup and hold, routed, SS and FF, 5% OCV, both modes | 0 ps | +13.1 ps setup, +1.1 ps hold (flow); sign-off slack passes after the hold ECO | route-2 with ECO | met |
-| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -135.2 ps, TNS -19.1 ns | place-5 | open: multipliers only beyond -41 ps |
+| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -39.7 ps, TNS -0.4 ns | place-6 | met before the clock tree |
 | Partition utilization | 58% | 57.2% routed | route-2 | met |
 | SLVT share | at most 28% of cells | 17.1% partition | route-2 | met at the partition |
 | core_clk tree, partition part | 100 ps skew, 600 ps insertion in all | 229.3 to 264.5 ps inside the partition (SS) | route-2 | top tree open |
@@ -62,9 +62,7 @@ simulation, four-state reset simulation, crossing latency, Gray bus report,
 clock trees, flat timing, SLVT share, utilization and channels), which pass
 on the partition.
 
-Open: the top's cell count and placed timing (the five twiddle multipliers
-missed by up to 135 ps at place-5; commit eb4cc7e rebuilds them from
-three slice products, and its placement has not been read yet), its clock tree (the core_clk pin on the north edge
+Open: the top's cell count, its clock tree (the core_clk pin on the north edge
 leaves the partitions' flops at 810 ps or later against 600), routing, GDS
 and sign-off run; flat timing and the scan shift through the top; the
 partition's RTL comparison, which the sign-off command cannot decide for
