@@ -19,8 +19,8 @@ behind them and the FFT macros in the north band, is in
 The design is not signed off. The partition has been taken to GDS, with a
 hold ECO on its routed database, and through a full sign-off run whose only
 failing item is the RTL comparison of 86 rotator registers, listed as a
-fault of the sign-off command (SIGNOFF OPEN). The top is placed; its
-placed timing, clock tree, routing, GDS and sign-off run are open. RTL
+fault of the sign-off command (SIGNOFF OPEN). The top is placed within the timing aim; its
+clock tree, routing, GDS and sign-off run are open. RTL
 freeze is not declared.
 
 ## Targets and results
