@@ -53,6 +53,18 @@ module ofe_rotator (
     endcase
   endfunction
 
+  // Find bit 0 of the angle after an iteration
+  function automatic logic angle_low(input int iteration);
+    logic [17:0] step;
+    logic        low;
+    low = 1'b0;
+    for (int j = 0; j <= iteration; j++) begin
+      step = arctangent(j);
+      low = low ^ step[0];
+    end
+    return low;
+  endfunction
+
   logic [STAGES-1:0]  valid;
   logic [STAGES-1:0]  abort;
   logic [STAGES-1:0]  stage_enable;
@@ -163,19 +175,19 @@ module ofe_rotator (
     assign y[i+1] = y_next;
     assign side[i+1] = side_next;
 
-    // The last iteration needs only the sign of its angle
+    // The last iteration needs only the sign of its angle. Bit 0 of the
+    // angle is a constant set by the table's parity, so it is not registered.
     if (i < ITERATIONS - 1) begin : g_angle
-      logic signed [17:0] z_next;
+      logic [17:0] z_sum;
+      logic [17:1] z_next;
+
+      assign z_sum = !z[i][17] ? z[i] - arctangent(i) : z[i] + arctangent(i);
 
       always_ff @(posedge stage_clk[i+1]) begin
-        if (!z[i][17]) begin
-          z_next <= z[i] - arctangent(i);
-        end else begin
-          z_next <= z[i] + arctangent(i);
-        end
+        z_next <= z_sum[17:1];
       end
 
-      assign z[i+1] = z_next;
+      assign z[i+1] = {z_next, angle_low(i)};
     end
   end
 
