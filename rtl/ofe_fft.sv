@@ -4,7 +4,7 @@ module ofe_fft (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
-  input  logic        stall,
+  input  logic        stop,
   input  logic        in_valid,
   input  logic [31:0] in_iq,
   input  logic [1:0]  in_size,
@@ -59,10 +59,13 @@ module ofe_fft (
   // one queue entry for each symbol start within the latency
   localparam int QUEUE_DEPTH = (LATENCY + 1023) / 1024;
 
+  logic        stall;
   logic        symbol_start;
   logic        busy;
   logic [12:0] busy_count;
-  logic        run;
+  logic        busy_next;
+  logic        run_next;
+  logic        run_table;
   logic        input_clk;
   logic [31:0] input_sample;
   logic [12:1] stage_start;
@@ -76,6 +79,16 @@ module ofe_fft (
   logic        table_write;
   logic [7:0]  table_write_address;
   logic [63:0] table_write_data;
+
+  // register the FIFO's stop flag beside the FFT
+  ofe_feed_register #(
+    .WIDTH (1)
+  ) u_stall (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (stop),
+    .q     (stall)
+  );
 
   assign symbol_start = in_valid && in_first && !stall;
 
@@ -93,7 +106,21 @@ module ofe_fft (
   end
 
   assign busy = busy_count != '0;
-  assign run = busy && !stall;
+
+  // Decide one cycle ahead whether the datapath runs. Every clock gate and
+  // SRAM delay takes its own registered copy, placed beside it, because one
+  // enable cannot cross the north band ahead of a gate's early clock.
+  assign busy_next = stall ? busy : in_valid || busy_count > 13'd1;
+  assign run_next = core_rst_n && busy_next && !stop;
+
+  ofe_feed_register #(
+    .WIDTH (1)
+  ) u_run_table (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (run_next),
+    .q     (run_table)
+  );
 
   // register the input sample
   ofe_clock_gate u_input_gate (
@@ -153,6 +180,16 @@ module ofe_fft (
 
   for (genvar s = 1; s <= 12; s++) begin : g_stage
     logic [1:0] size;
+    logic       run_stage;
+
+    ofe_feed_register #(
+      .WIDTH (1)
+    ) u_run (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .d     (run_next),
+      .q     (run_stage)
+    );
 
     if (s == 1) begin : g_first
       assign size = in_size;
@@ -196,7 +233,7 @@ module ofe_fft (
       .core_rst_n (core_rst_n),
       .scan_en    (scan_en),
       .stall      (stall),
-      .run        (run),
+      .run        (run_stage),
       .start      (stage_start[s]),
       .start_size (size),
       .sample_in  (stage_in[s]),
@@ -204,6 +241,7 @@ module ofe_fft (
     );
 
     if (s % 2 == 0 && s < 12) begin : g_twiddle
+      logic               run_coefficient;
       logic               gated_clk;
       logic signed [16:0] cosine;
       logic signed [15:0] sine;
@@ -228,9 +266,18 @@ module ofe_fft (
         .start_out (coefficient_start[s])
       );
 
+      ofe_feed_register #(
+        .WIDTH (1)
+      ) u_run (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (run_next),
+        .q     (run_coefficient)
+      );
+
       ofe_clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (run),
+        .enable      (run_coefficient),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
@@ -279,7 +326,7 @@ module ofe_fft (
 
   ofe_sram_256x64 u_twiddle_sram (
     .clk        (core_clk),
-    .enable     (twiddle_ready ? run : table_write),
+    .enable     (twiddle_ready ? run_table : table_write),
     .write      (!twiddle_ready),
     .address    (twiddle_ready ? table_read_address : table_write_address),
     .write_data (table_write_data),

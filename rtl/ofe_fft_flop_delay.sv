@@ -3,21 +3,51 @@
 module ofe_fft_flop_delay #(
   parameter int LENGTH = 1
 ) (
-  input  logic        gated_clk,
+  input  logic        core_clk,
+  input  logic        run,
+  input  logic        scan_en,
   input  logic [31:0] sample_in,
   output logic [31:0] sample_out
 );
 
-  logic [31:0] taps [LENGTH];
+  // Gate the line in segments of at most 16 words, so that no clock gate
+  // drives more than 512 flops and each segment's tree stays shallow.
+  localparam int SEGMENT_WORDS = 16;
+  localparam int SEGMENTS = (LENGTH + SEGMENT_WORDS - 1) / SEGMENT_WORDS;
 
-  // shift one place per cycle
-  always_ff @(posedge gated_clk) begin
-    taps[0] <= sample_in;
-    for (int k = 1; k < LENGTH; k++) begin
-      taps[k] <= taps[k-1];
+  logic [SEGMENTS-1:0] segment_clk;
+  logic [31:0]         segment_in [SEGMENTS];
+  logic [31:0]         segment_out [SEGMENTS];
+
+  assign segment_in[0] = sample_in;
+
+  for (genvar g = 0; g < SEGMENTS; g++) begin : g_segment
+    localparam int WORDS = g == SEGMENTS - 1 ? LENGTH - g * SEGMENT_WORDS : SEGMENT_WORDS;
+
+    logic [31:0] taps [WORDS];
+
+    if (g > 0) begin : g_chain
+      assign segment_in[g] = segment_out[g-1];
     end
+
+    ofe_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (run),
+      .test_enable (scan_en),
+      .gated_clk   (segment_clk[g])
+    );
+
+    // shift one place per cycle
+    always_ff @(posedge segment_clk[g]) begin
+      taps[0] <= segment_in[g];
+      for (int k = 1; k < WORDS; k++) begin
+        taps[k] <= taps[k-1];
+      end
+    end
+
+    assign segment_out[g] = taps[WORDS-1];
   end
 
-  assign sample_out = taps[LENGTH-1];
+  assign sample_out = segment_out[SEGMENTS-1];
 
 endmodule

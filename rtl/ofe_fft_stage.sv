@@ -140,7 +140,9 @@ module ofe_fft_stage #(
     ofe_fft_flop_delay #(
       .LENGTH (SPAN - 1)
     ) u_delay (
-      .gated_clk  (gated_clk),
+      .core_clk   (core_clk),
+      .run        (run),
+      .scan_en    (scan_en),
       .sample_in  (written),
       .sample_out (delayed)
     );

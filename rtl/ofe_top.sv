@@ -174,7 +174,6 @@ module ofe_top
   logic                   stop;
   logic [7:0]             stall_ring;
   logic                   stall_input;
-  logic                   stall_fft;
   logic                   twiddle_ready;
   logic                   fft_in_valid;
   logic [31:0]            fft_in_iq;
@@ -677,11 +676,13 @@ module ofe_top
     .scan_in             (scan_in[15:14]),
     .scan_out            (scan_out[15:14])
   );
+
   // Stop copies
   // The FIFO's stop flag is registered once more beside each ring, the
-  // input select and the FFT, since one flop cannot reach them all across
-  // the die in a cycle. Every copy has the same depth, so the datapath
-  // still stops as one, and the FIFO threshold counts the extra cycle.
+  // input select and the FFT (inside it), since one flop cannot reach them
+  // all across the die in a cycle. Every copy has the same depth, so the
+  // datapath still stops as one, and the FIFO threshold counts the extra
+  // cycle.
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_stall_ring
     ofe_feed_register #(
       .WIDTH (1)
@@ -702,14 +703,6 @@ module ofe_top
     .q     (stall_input)
   );
 
-  ofe_feed_register #(
-    .WIDTH (1)
-  ) u_stall_fft (
-    .clk   (core_clock),
-    .rst_n (rst_n_top),
-    .d     (stop),
-    .q     (stall_fft)
-  );
 
   // Rings
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_ring
@@ -790,7 +783,7 @@ module ofe_top
     .core_clk      (core_clock),
     .core_rst_n    (rst_n_top),
     .scan_en       (scan_en),
-    .stall         (stall_fft),
+    .stop          (stop),
     .in_valid      (fft_in_valid),
     .in_iq         (fft_in_iq),
     .in_size       (fft_in_size),
