@@ -205,3 +205,46 @@ Second reading
      - Medium
      - Such a commit is rejected with flag 6.
      - Not covered by a run yet.
+
+Implementation changes
+----------------------
+
+Changes to the plan that the implementation called for were read in the
+same way before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With ``core_clk`` at the centre of the north edge, the farthest
+       partition clock pin is about 650 um of wire away. At about 0.55 ps/um
+       for a buffered M5 trunk at SS, plus the partition's own 180 to 265 ps,
+       its flops come at 810 ps or later against the 600 ps insertion
+       target, while the north band's flops are close to the pin.
+     - High
+     - ``core_clk`` and ``scan_clk`` move to the south edge, into the channel
+       between partitions 3 and 4 in the middle of the partition row. The
+       farthest partition pin is then about 380 um away and the farthest
+       north band flop about 720 um, so both branches need about the same
+       trunk. ``core_rst_n`` stays on the north edge, since its pipeline
+       has equal depth to every partition.
+     - The top's clock tree report and the flat clock report after routing
+       (runs/ofe_top_clock_2.rst).
+   * - C2
+     - The FFT's clock gates took their enable from one combinational
+       ``run`` (busy count and stall) that crossed the north band, so the
+       gate's early clock left the enable path 244 ps short after the tree.
+       The two largest gates drove 4,128 and 2,080 flops and put them four
+       levels below the gate.
+     - High
+     - Each stage, multiplier and the twiddle macro take a registered copy
+       of ``run``, decided one cycle ahead from the FIFO's stop flag, which
+       the FFT registers itself. Flip-flop delay lines are gated in
+       segments of at most 16 words (512 flops).
+     - The whole top-level bench, bit-exact, and the top's clock tree stage.

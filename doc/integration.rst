@@ -56,7 +56,8 @@ Pins and floorplan
 ------------------
 
 The lane and output pins lie on the south edge in the neighbours' order,
-the configuration, clock, reset and test pins on the north edge. The pin
+with ``core_clk`` and ``scan_clk`` between the lane pins of antennas 3 and
+4. The configuration, reset and other test pins are on the north edge. The pin
 order files of the flow give the order. The outline is fixed at RTL freeze,
 and until then it may still change.
 

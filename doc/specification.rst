@@ -457,8 +457,10 @@ the output FIFO beside the ``out_`` pins.
        running east, decoder and phase table by the ``cfg_`` pins
 
 The lane and output pins are on the south edge in the neighbours' order,
-the configuration, clock, reset and test pins on the north edge. The
-outline is fixed at RTL freeze.
+with ``core_clk`` and ``scan_clk`` in the channel between partitions 3 and
+4, the middle of the partition row (design review, case C1). The
+configuration, reset and other test pins are on the north edge. The outline
+is fixed at RTL freeze.
 
 Budgets
 -------

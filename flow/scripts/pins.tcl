@@ -127,6 +127,13 @@ proc span_range { span } {
       set x1 [expr { $x0 + [$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
       return [list $x0 $x1 $x0]
     }
+    channel {
+      set slot [lindex $span 1]
+      set x1 [expr { [lindex $::plan(south_x) 0] + $slot * $::plan(pitch) }]
+      set master [[partition_of_lane $slot] getMaster]
+      set x0 [expr { $x1 - $::plan(pitch) + [$master getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+      return [list $x0 $x1 ""]
+    }
     bay {
       return [list [expr { [lindex $::plan(bay) 0] + 2.0 }] [expr { $die_x1 - 4.0 }] ""]
     }
