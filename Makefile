@@ -61,7 +61,12 @@ synth-ofe_antenna:
 	  --run "$(call sdc_copy,ofe_antenna)" \
 	  --run "$(call orfs,ofe_antenna) do-yosys-canonicalize do-yosys do-1_synth"
 
-synth-ofe_top: abstract-ofe_antenna block-link
+# The top is built on the partition's routed views, or with TOP_VIEWS=placed
+# on its placed ones, which lets the top start before the partition is routed
+TOP_VIEWS ?= routed
+partition_views_stage := $(if $(filter placed,$(TOP_VIEWS)),abstract-ofe_antenna,views-ofe_antenna)
+
+synth-ofe_top: $(partition_views_stage) block-link
 	@$(call stage,ofe_top,synth) --rtl-dir $(PROJECT)/rtl --rtl-top ofe_top \
 	  $(foreach file,$(call synth_inputs,ofe_top) $(partition_views),--input $(file)) \
 	  --result $(call results,ofe_top)/1_synth.odb \
@@ -111,7 +116,7 @@ $(foreach level,$(LEVELS),$(eval $(call place_rule,$(level))))
 
 # Partition views for the top, one corner to a session
 abstract-ofe_antenna: place-ofe_antenna
-	@$(call stage,ofe_antenna,abstract) \
+	@$(call stage,ofe_antenna,abstract) --check-results \
 	  $(foreach file,$(call stamp,ofe_antenna,place) $(call hooks,abstract.tcl),--input $(file)) \
 	  $(foreach file,$(partition_views),--result $(file)) \
 	  --run "$(call orfs,ofe_antenna) RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=4_abstract_slow ABSTRACT_CORNER=slow run" \
@@ -129,17 +134,13 @@ ci:
 	NUM_CORES=$(NUM_CORES) bash $(PROJECT)/scripts/ci.sh
 
 # Rebuild of both levels to GDS and their sign-off
-# The partition's placed views are written before its routed ones, which
-# overwrite them, so that the top is built against the routed views.
-backend = $(MAKE) --no-print-directory -f $(PROJECT)/Makefile -f $(PROJECT)/flow/backend.mk NUM_CORES=$(NUM_CORES)
+backend = $(MAKE) --no-print-directory -f $(PROJECT)/Makefile NUM_CORES=$(NUM_CORES)
 SIGNOFF_CHECKS := signoff-ofe_antenna checks-ofe_antenna checks-rtl signoff-ofe_top checks-ofe_top
 
 .PHONY: signoff checks-rtl checks-ofe_antenna checks-ofe_top
 
 # Run every verdict and check even after one has failed, and fail at the end
 signoff:
-	+$(backend) abstract-ofe_antenna
-	+$(backend) views-ofe_antenna
 	+$(backend) final-ofe_top
 	+@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -194,3 +195,6 @@ checks-ofe_top:
 	$(call top_timing,slow,gray_report.tcl)
 	$(call top_timing,fast,gray_report.tcl)
 	$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_top $(top_final).odb
+
+# Back end of both levels
+include $(PROJECT)/flow/backend.mk

@@ -66,7 +66,7 @@ final-ofe_antenna: eco-ofe_antenna
 
 # Routed views for the top, one corner to a session
 views-ofe_antenna: final-ofe_antenna
-	@$(call stage,ofe_antenna,views) \
+	@$(call stage,ofe_antenna,views) --check-results \
 	  $(foreach file,$(call stamp,ofe_antenna,final) $(VIEW_SCRIPTS),--input $(file)) \
 	  $(foreach file,$(antenna_views),--result $(file)) \
 	  $(foreach corner,slow fast typ,--run "$(antenna_orfs) RUN_SCRIPT=$(call hooks,views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) VIEW_CORNER=$(corner) run")

@@ -33,7 +33,7 @@ python3 scripts/check_floorplan.py ofe_antenna "$(results ofe_antenna)/3_place.o
 
 # synthesize the top against the partition's views
 step "synthesis of ofe_top"
-make synth-ofe_top NUM_CORES="$NUM_CORES"
+make synth-ofe_top NUM_CORES="$NUM_CORES" TOP_VIEWS=placed
 
 # hold the top's constraints to the limits
 step "signoff early check of ofe_top"

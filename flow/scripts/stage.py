@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--run", action="append", default=[])
     parser.add_argument("--rtl-dir")
     parser.add_argument("--rtl-top")
+    parser.add_argument("--check-results", action="store_true")
     args = parser.parse_args()
 
     if args.rtl_top:
@@ -72,10 +73,14 @@ def main():
     # skip when results exist and the inputs are unchanged
     missing = [name for name in args.result if not pathlib.Path(name).is_file()]
     recorded = stamp.read_text().split() if stamp.is_file() else []
-    if not missing and recorded[:1] == [value]:
+    # With --check-results, a stage whose results another stage has since
+    # overwritten runs again (the partition's placed and routed views share
+    # their file names)
+    overwritten = args.check_results and recorded[1:2] != [digest(args.result, [])]
+    if not missing and recorded[:1] == [value] and not overwritten:
         print(f"{args.name}: up to date ({value[:12]})", flush=True)
         return 0
-    reason = f"result missing ({missing[0]})" if missing else "inputs changed"
+    reason = f"result missing ({missing[0]})" if missing else "results overwritten" if overwritten and recorded[:1] == [value] else "inputs changed"
     print(f"{args.name}: {reason}, running", flush=True)
 
     # clear this stage's results and its stamp
