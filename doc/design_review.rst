@@ -234,8 +234,9 @@ same way before they were made.
        north band flop about 720 um, so both branches need about the same
        trunk. ``core_rst_n`` stays on the north edge, since its pipeline
        has equal depth to every partition.
-     - The top's clock tree report and the flat clock report after routing
-       (runs/ofe_top_clock_2.rst).
+     - The top's clock tree stage, run cts-1 (runs/ofe_top_clock_2.rst).
+       The move alone does not meet the target: the stock tree gave 650 to
+       1,023 ps, so the trunk is still open.
    * - C2
      - The FFT's clock gates took their enable from one combinational
        ``run`` (busy count and stall) that crossed the north band, so the

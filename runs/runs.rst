@@ -110,5 +110,36 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - 18,732 (and 95,925 of macros)
 
+   * - route-3, hold ECO
+     - a9368dc
+     - ofe_antenna
+     - GDS, sign-off FAIL (shift hold, pending)
+     - +15.9 (sign-off)
+     - 0
+     - -7.5 (sign-off, shift mode, FF; func met)
+     - 0
+     - 0 (sign-off drc passed)
+     - 3,202
+   * - place-7
+     - a93e003
+     - ofe_top
+     - placement (core_clk on the south edge)
+     - -153.0
+     - -1,782
+     - -12.5
+     - 0
+     - not run
+     - 17,848 (and 95,925 of macros)
+   * - cts-1
+     - a93e003
+     - ofe_top
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -45.2 after setup repair (-185.5 after the tree)
+     - -105
+     - -185.3 after 31,244 buffers (-221.3 after the tree)
+     - not run
+     - not run
+     - not recorded
+
 Records of the runs that decided something are in the .rst files beside
 this table.

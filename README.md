@@ -11,17 +11,19 @@ top `ofe_top` with 44 SRAM macros.
 
 ![ofe_antenna after routing](runs/ofe_antenna_routed.png)
 
-The picture is the partition after detailed routing (run route-2). The top
-after placement, with the partitions along the south edge, the ring macros
-behind them and the FFT macros in the north band, is in
+The picture is the partition after detailed routing (run route-2; the
+rebuilt route-3 has the same floorplan). The top after placement, with the
+partitions along the south edge, the ring macros behind them and the FFT
+macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-6).
 
 The design is not signed off. The partition has been taken to GDS, with a
-hold ECO on its routed database, and through a full sign-off run whose only
-failing item is the RTL comparison of 86 rotator registers, listed as a
-fault of the sign-off command (SIGNOFF OPEN). The top is placed within the timing aim; its
-clock tree, routing, GDS and sign-off run are open. RTL
-freeze is not declared.
+hold ECO on its routed database, and through a full sign-off run (route-3,
+commit a9368dc) whose only failing item is one shift-mode hold endpoint at
+the head of a scan chain, 6.1 to 7.5 ps short, listed in tb/pending. The top
+is placed (place-7), but its clock tree misses insertion and skew badly,
+and the clock tree stage stopped in hold repair (cts-1), so the top's
+routing, GDS and sign-off run are open. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -31,42 +33,52 @@ and is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at 9489ddd | met |
-| Bench on RTL, 9 runs | every run passes | 9 of 9 | bench at 9489ddd | met |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | mutants at 9489ddd | met, survivors listed in tb/pending |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | coverage at 9489ddd | met |
-| Partition size (planned 24,000) | locked ceiling 48,000 | 18,401 logic cells at synthesis, 22,465 routed | route-2 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 116,708 cells at synthesis | place-6 | open |
-| Partition setup and hold, routed, SS and FF, 5% OCV, both modes | 0 ps | +13.1 ps setup, +1.1 ps hold (flow); sign-off slack passes after the hold ECO | route-2 with ECO | met |
-| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -39.7 ps, TNS -0.4 ns | place-6 | met before the clock tree |
-| Partition utilization | 58% | 57.2% routed | route-2 | met |
-| SLVT share | at most 28% of cells | 17.1% partition | route-2 | met at the partition |
-| core_clk tree, partition part | 100 ps skew, 600 ps insertion in all | 229.3 to 264.5 ps inside the partition (SS) | route-2 | top tree open |
-| Lane clock trees | 80 ps skew, 600 ps insertion | 120.6 to 125.0 ps inside the partition (SS) | route-2 | top part open |
-| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | 58.8 ps skew, 267.0 ps delay at most (SS) | route-2 | met in the partition |
+| Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
+| Bench on RTL | every run passes | 21 of 21 items | bench at d5fb7ec | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | mutants at d5fb7ec | met, survivors listed in tb/pending |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | coverage at d5fb7ec | met |
+| Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
+| Top size (planned 38,000) | at most 57,000 cells | 120,517 cells placed | place-7 | open |
+| Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | route-3 with ECO | met |
+| Partition hold, routed, every corner, both modes | 0 ps | func met; shift -7.5 ps at FF on one endpoint (sign-off) | route-3 with ECO | open, in tb/pending |
+| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -153.0 ps, TNS -1.8 ns (place-6 had -39.7) | place-7 | open |
+| Top after the clock tree | setup and hold met | setup -45.2 ps after repair, hold -185.3 ps when repair stopped at 31,244 buffers | cts-1 | open |
+| Partition utilization | 58% | 57.4% routed | route-3 | met |
+| SLVT share | at most 28% of cells | 17.2% partition | route-3 | met at the partition |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | top 650.2 to 1,022.8 ps, skew 372.6 ps (SS, placement parasitics) | cts-1 | open |
+| core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | leaves the top 340 ps |
+| Lane clock trees | 80 ps skew, 600 ps insertion | 128.9 to 159.6 ps with the partition's part, skew at most 21.5 ps (SS, top at placement); 119.5 to 126.6 ps inside the partition (routed) | cts-1, route-3 | met before the top's routing |
+| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | 46.2 ps skew, 250.2 ps delay at most (SS) | route-3 | met in the partition |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | ir passed at the partition | route-2 with ECO | top open |
-| DRC, LVS | clean | drc and lvs passed at the partition | route-2 with ECO | top open |
-| Sign-off at every level | SIGNOFF PASS | partition SIGNOFF OPEN, rtl only (tool row); top not run | route-2 with ECO | open |
+| Static IR drop | 0.5% partition, 2.5% top | ir passed at the partition | route-3 with ECO | top open |
+| DRC, LVS | clean | drc and lvs passed at the partition | route-3 with ECO | top open |
+| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending); top not run | route-3 with ECO | open |
 
 ## Closed and open
 
 Closed: the specification, interface and review table (doc/); the
 reference model and its self-check; the full RTL of both levels with 44
-macros behind wrappers and own SRAM models; the self-checking bench with
-nine runs, bit-exact against the model; coverage and mutants in CI;
-constraints for both levels in the func and shift modes; the partition from
-RTL to GDS with scan, its clock trees, a shift-mode hold repair, detailed
-routing and a sign-off run; the project's own checks (scan shift
-simulation, four-state reset simulation, crossing latency, Gray bus report,
-clock trees, flat timing, SLVT share, utilization and channels), which pass
-on the partition.
+macros behind wrappers and own SRAM models; the self-checking bench,
+bit-exact against the model; coverage and mutants in CI; constraints for
+both levels in the func and shift modes; the partition from RTL to GDS with
+scan, its clock trees, a shift-mode hold repair, detailed routing and a
+sign-off run in which the RTL comparison now passes (the rotator holds no
+constant register); the project's own checks of the partition (scan shift simulation through
+both chains, Gray bus report, clock trees, SLVT share and utilization),
+which pass on route-3 (`make checks-ofe_antenna`), and of the RTL
+(four-state reset simulation and crossing latency, `make checks-rtl`).
+Flat timing and channel widths need the routed top and were not run.
 
-Open: the top's cell count, its clock tree (the core_clk pin on the north edge
-leaves the partitions' flops at 810 ps or later against 600), routing, GDS
-and sign-off run; flat timing and the scan shift through the top; the
-partition's RTL comparison, which the sign-off command cannot decide for
-constant registers; RTL freeze and the frozen outline and pin order. The pending list is [tb/pending](tb/pending).
+Open: the partition's shift-mode hold at the head of scan_in[0]'s chain
+(the ECO stage still checks the endpoint of route-2 by name, so its own
+3 ps gate looks at the wrong flop on route-3); the top's cell count; the
+top's placed timing (place-7 regressed to -153.0 ps on a configuration
+decoder path, not yet analysed); the top clock tree (core_clk now enters on
+the south edge, design review case C1, but neither the stock tree nor the
+own trunk trials meet 600 ps and 100 ps, runs/ofe_top_clock_2.rst), and
+with it the top's hold repair, routing, GDS and sign-off run; flat timing
+and the scan shift through the top; RTL freeze with the frozen outline and
+pin order. The pending list is [tb/pending](tb/pending).
 
 ## Tools
 
@@ -91,8 +103,9 @@ the first failure.
 | Command | Result |
 |---|---|
 | `make place-ofe_antenna`, `make place-ofe_top` | each level through placement |
-| `make -f Makefile -f flow/backend.mk final-ofe_antenna` | the partition to GDS, with its hold ECO on the routed database |
-| `make -f Makefile -f flow/backend.mk views-ofe_antenna` | the partition's routed views, one corner a session |
+| `make final-ofe_antenna` | the partition to GDS, with its hold ECO on the routed database |
+| `make views-ofe_antenna` | the partition's routed views, one corner a session |
+| `make cts-ofe_top`, `make route-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views) |
 | `make checks-ofe_antenna`, `make checks-rtl` | the project's own checks |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command and the checks; it fails at the end if any failed |
 
