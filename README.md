@@ -15,7 +15,7 @@ The picture is the partition after detailed routing (run route-2; the
 rebuilt route-3 has the same floorplan). The top after placement, with the
 partitions along the south edge, the ring macros behind them and the FFT
 macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-6).
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-7).
 
 The design is not signed off. The partition has been taken to GDS, with a
 hold ECO on its routed database, and through a full sign-off run (route-3,
