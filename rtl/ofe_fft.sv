@@ -109,9 +109,11 @@ module ofe_fft (
 
   // Decide one cycle ahead whether the datapath runs. Every clock gate and
   // SRAM delay takes its own registered copy, placed beside it, because one
-  // enable cannot cross the north band ahead of a gate's early clock.
+  // enable cannot cross the north band ahead of a gate's early clock. The
+  // copies' own reset stands for the core reset, which is left out of
+  // run_next to keep it off this path.
   assign busy_next = stall ? busy : in_valid || busy_count > 13'd1;
-  assign run_next = core_rst_n && busy_next && !stop;
+  assign run_next = busy_next && !stop;
 
   ofe_feed_register #(
     .WIDTH (1)
