@@ -5,10 +5,15 @@ design = "designs/ofe_top.json"
 # tool gets three times its usual time
 patience = 3
 
+# The flow's results; -D results=FOLDER judges a saved copy while the flow
+# rebuilds
+[vars]
+results = "build/ofe_top/results/asap7/ofe_top/base"
+
 [files]
-synth = "build/ofe_top/results/asap7/ofe_top/base/1_2_yosys.v"
-odb = "build/ofe_top/results/asap7/ofe_top/base/6_final.odb"
-gds = "build/ofe_top/results/asap7/ofe_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
