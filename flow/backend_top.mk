@@ -13,8 +13,10 @@ top_signoff := $(BUILD)/signoff/top_full
 # register tree, the partitions get their own feed, and the latencies are
 # balanced, ahead of timing repair in POST_CTS_TCL. The builder's own
 # balance is off, because it delayed the whole register tree by 275 ps to
-# meet the partitions' internal latency.
-TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_clock_gate_split.tcl top_cts_repair.tcl top_clock_partitions.tcl top_clock_balance.tcl)
+# meet the partitions' internal latency. Hold is repaired with 30 ps in
+# hand, 10 more than at placement, because the routed wires took back up
+# to 60 ps at FF on final-1.
+TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_clock_gate_split.tcl top_cts_repair.tcl top_clock_partitions.tcl top_clock_balance.tcl top_test_nets.tcl)
 TOP_CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(call hooks,top_cts_macros.tcl) POST_CTS_TCL=$(call hooks,top_cts_repair.tcl) \
@@ -24,7 +26,9 @@ TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
   CLOCK_FEED_CELL=BUFx24_ASAP7_75t_L CLOCK_FEED_OFFSET=4 \
   CLOCK_BALANCE_ROOT=core_clock CLOCK_BALANCE_CELL=BUFx2_ASAP7_75t_R CLOCK_BALANCE_GROUP_CELL=BUFx8_ASAP7_75t_L \
   CLOCK_BALANCE_TOLERANCE=20 CLOCK_BALANCE_STAGE=27 \
-  CLOCK_BALANCE_VIEWS=$(call results,ofe_antenna)/ofe_antenna_slow.lib
+  CLOCK_BALANCE_VIEWS=$(call results,ofe_antenna)/ofe_antenna_slow.lib \
+  TEST_PORT_BUFFER=BUFx4_ASAP7_75t_L SCAN_OUT_DELAY_BUFFER=BUFx2_ASAP7_75t_R SCAN_OUT_DELAY_STAGES=16 \
+  HOLD_SLACK_MARGIN=30
 
 # Routing settings
 # Repair after global route is left out. On cts-2 its hold repair ran 80

@@ -155,6 +155,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] top_clock_partitions.tcl]
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 
+# Buffer and repair the test nets, and delay the direct scan outputs
+source [file join [file dirname [info script]] top_test_nets.tcl]
+
 # Report the trees before repair, partitions' own latency included
 puts "Clock trees before repair"
 foreach corner $::env(CORNERS) {
@@ -169,7 +172,14 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair setup and hold at both corners
+# A hold pass stops when its worst endpoint does not improve, which on
+# cts-2 left 2,969 endpoints under 0 behind configuration inputs whose
+# hold cannot be repaired, so further passes take the rest.
 repair_timing_helper
+foreach pass {2 3} {
+  puts "Hold repair, pass $pass"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
