@@ -24,7 +24,8 @@ module ofe_fft_flop_delay #(
   for (genvar g = 0; g < SEGMENTS; g++) begin : g_segment
     localparam int WORDS = g == SEGMENTS - 1 ? LENGTH - g * SEGMENT_WORDS : SEGMENT_WORDS;
 
-    logic [31:0] taps [WORDS];
+    logic [31:0] word_in [WORDS];
+    logic [31:0] word_out [WORDS];
 
     if (g > 0) begin : g_chain
       assign segment_in[g] = segment_out[g-1];
@@ -37,15 +38,25 @@ module ofe_fft_flop_delay #(
       .gated_clk   (segment_clk[g])
     );
 
-    // shift one place per cycle
-    always_ff @(posedge segment_clk[g]) begin
-      taps[0] <= segment_in[g];
-      for (int k = 1; k < WORDS; k++) begin
-        taps[k] <= taps[k-1];
+    // Hold each word in a register of its own. As one array the line became
+    // a memory in synthesis, whose widened words took other words' names.
+    for (genvar k = 0; k < WORDS; k++) begin : g_word
+      logic [31:0] stored;
+
+      always_ff @(posedge segment_clk[g]) begin
+        stored <= word_in[k];
       end
+
+      assign word_out[k] = stored;
     end
 
-    assign segment_out[g] = taps[WORDS-1];
+    // shift one place per cycle
+    assign word_in[0] = segment_in[g];
+    for (genvar k = 1; k < WORDS; k++) begin : g_link
+      assign word_in[k] = word_out[k-1];
+    end
+
+    assign segment_out[g] = word_out[WORDS-1];
   end
 
   assign sample_out = segment_out[SEGMENTS-1];
