@@ -166,13 +166,15 @@ antenna_timing = TIMING_CORNER=$(1) TIMING_ODB=$(antenna_final).odb TIMING_SPEF=
 # Flat top from both levels' sign-off netlists and parasitics, from the
 # sign-off run folders that TOP_RUN and ANTENNA_RUN name
 TOP_RUN ?= top_full
+# Sign-off names its parasitics by the corner's process tag
+corner_tag = $(if $(filter slow,$(1)),SS,FF)
 ANTENNA_RUN ?= antenna_full
 top_timing = TIMING_CORNER=$(1) TIMING_TOP=ofe_top GRAY_BUSES=16 \
   TIMING_SDC=$(PROJECT)/constraints/ofe_top.func.sdc TIMING_EXTRA_SDC=$(PROJECT)/constraints/ofe_top.flat.tcl \
   TIMING_EXTRA_LIBS='$(macro_libs)' \
   TIMING_NETLISTS='$(signoff_out)/$(ANTENNA_RUN)/layout/final.v $(signoff_out)/$(TOP_RUN)/layout/final.v' \
-  TIMING_SPEF=$(signoff_out)/$(TOP_RUN)/parasitics/$(1).spef \
-  TIMING_BLOCK_SPEF=$(signoff_out)/$(ANTENNA_RUN)/parasitics/$(1).spef \
+  TIMING_SPEF=$(signoff_out)/$(TOP_RUN)/parasitics/$(call corner_tag,$(1)).spef \
+  TIMING_BLOCK_SPEF=$(signoff_out)/$(ANTENNA_RUN)/parasitics/$(call corner_tag,$(1)).spef \
   sta -no_init -exit $(PROJECT)/scripts/$(2)
 
 # Four-state reset simulation and crossing latency, on the RTL

@@ -120,7 +120,12 @@ class Netlist:
                 pins = {}
                 for pin, net in re.findall(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", body_pins):
                     net = net.strip()
-                    if net:
+                    if net.startswith("{"):
+                        # a bus pin of a block, most significant bit first
+                        bits = [bit for bit in net.strip("{}").split(",") if bit.strip()]
+                        for index, bit in enumerate(reversed(bits)):
+                            pins[f"{pin}[{index}]"] = self.net_name(bit)
+                    elif net:
                         pins[pin] = self.net_name(net)
                 self.instances[name] = (cell, pins)
 
@@ -284,28 +289,28 @@ def synchronizer_first_stages():
 
 # Netlist from a database
 
-def write_netlist(database, work):
+def write_netlist(database, work, name):
     if shutil.which("openroad") is None:
         raise Fail("openroad not found on PATH")
-    netlist = work / (database.stem + ".v")
-    script = work / (database.stem + "_write.tcl")
+    netlist = work / (name + ".v")
+    script = work / (name + "_write.tcl")
     script.write_text(f"read_db {database}\nwrite_verilog {netlist}\n")
     netlist.unlink(missing_ok=True)
     log(f"writing {netlist} from {database}")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "2", "-exit", str(script)],
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1200)
-    (work / (database.stem + "_write.log")).write_text(result.stdout)
+    (work / (name + "_write.log")).write_text(result.stdout)
     if result.returncode != 0 or not netlist.is_file():
         raise Fail(f"openroad could not write the netlist of {database}")
     return netlist
 
 
-def load(path, work):
+def load(path, work, name):
     path = Path(path).resolve()
     if not path.is_file():
         raise Fail(f"missing {path}")
     if path.suffix == ".odb":
-        path = write_netlist(path, work)
+        path = write_netlist(path, work, name)
     elif path.suffix != ".v":
         raise Fail(f"{path} is neither an .odb nor a .v netlist")
     log(f"reading {path}")
@@ -461,7 +466,7 @@ def simulate(netlist, blocks, chains, expected_length, seed, extra, work):
     # Map every cell to the kit's RVT models, which hold the same functions
     sources, cells = [], set()
     for design in [netlist] + [block["netlist"] for block in blocks.values()]:
-        renamed = work / (design.path.stem + "_sim.v")
+        renamed = work / (design.module + "_sim.v")
         renamed.write_text(rename_instances(rename_cells(design.path.read_text())))
         sources.append(renamed)
         cells |= {rename_cells(cell) for cell, _ in design.instances.values()}
@@ -528,7 +533,7 @@ def main():
             if "=" not in item:
                 raise Fail(f"--block takes MODULE=PATH, not {item}")
             module, path = item.split("=", 1)
-            block_netlist = load(path, work)
+            block_netlist = load(path, work, module)
             if block_netlist.module != module:
                 raise Fail(f"{path} holds {block_netlist.module}, not {module}")
             block_chains = trace(block_netlist, {})
@@ -536,7 +541,7 @@ def main():
             for chain, info in block_chains.items():
                 log(f"block {module} chain {chain}: {info['length']} flops to scan_out[{info['out']}]")
 
-        netlist = load(options.design, work)
+        netlist = load(options.design, work, "design")
         chains = trace(netlist, blocks)
         expected_length = {}
         for item in options.expect:
