@@ -58,8 +58,9 @@ Pins and floorplan
 The lane and output pins lie on the south edge in the neighbours' order,
 with ``core_clk`` and ``scan_clk`` between the lane pins of antennas 3 and
 4. The configuration, reset and other test pins are on the north edge. The pin
-order files of the flow give the order. The outline is fixed at RTL freeze,
-and until then it may still change.
+order files of the flow give the order. Both are frozen with the RTL: the
+top's outline is 735.0 x 409.0 um, and the order is that of
+``flow/pins/ofe_top.south.txt`` and ``flow/pins/ofe_top.north.txt``.
 
 Hand-off views
 --------------

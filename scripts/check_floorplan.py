@@ -30,6 +30,11 @@ RULES = {
         "partitions": 8,
     },
 }
+# Outlines frozen at RTL freeze, width and height in um
+OUTLINES = {
+    "ofe_antenna": (77.976, 76.41),
+    "ofe_top": (735.0, 409.0),
+}
 HALO = 2.0
 ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -126,6 +131,14 @@ def check(level, design):
     core = design["core"]
     macros = [inst for inst in design["insts"] if inst[2] == "BLOCK"]
     cells = [inst for inst in design["insts"] if inst[2] not in ("BLOCK",)]
+
+    # frozen outline
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    frozen = OUTLINES[level]
+    print(f"  outline: {width:.3f} x {height:.3f} um, frozen {frozen[0]} x {frozen[1]} um")
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        failures.append(f"outline {width:.3f} x {height:.3f} um is not the frozen {frozen[0]} x {frozen[1]} um")
 
     # placement status
     unplaced = [inst[0] for inst in design["insts"] if inst[4] in ("NONE", "UNPLACED")]
