@@ -50,8 +50,10 @@ Failed, with their cause
      - One leaf net of the FFT input's pipeline gate
    * - ir
      - 3.59% on VDD and 3.64% on VSS against 2.5%
-     - Not yet studied: the worst points are a clock buffer in the
-       partition row and the phase table macro by the north edge
+     - Two spots, 61 VDD nodes in all (the average drop is 0.24 mV): the
+       row above partition 3, where a BUFx24 of the clock tree sits among
+       the feed registers and hold buffers, and the phase table macro by
+       the north edge
    * - levels
      - the partition's run is OPEN and older than the top's RTL changes
      - The partition's run is repeated on the current RTL
