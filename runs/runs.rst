@@ -210,6 +210,26 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - not recorded
+   * - route-4
+     - d7f8b30
+     - ofe_top
+     - global route without overflow (215,579 nets, at most 16.5% of a layer), detailed route clean after eight passes (43,327, 6,576, 4,543, 278, 22, 1, 1, 0) in 1 h 59 min on 10 threads
+     - not recorded
+     - not recorded
+     - -105.2 (clock stage, no repair after global route)
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+   * - final-2
+     - d7f8b30
+     - ofe_top
+     - fill, extraction, GDS and the routed report; sign-off in part (runs/ofe_top_route_2.rst)
+     - -112.9 (u_fft_input/pair_bus[140], five hold buffers on the path)
+     - -6,500
+     - -96.4 (a configuration word input); -58.2 at FF
+     - 0
+     - 0 router violations
+     - 24,957 (207,083 cells, SLVT 10.7%)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

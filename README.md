@@ -15,7 +15,7 @@ The picture is the partition after detailed routing (run route-2; the
 rebuilt route-3 has the same floorplan). The top after placement, with the
 partitions along the south edge, the ring macros behind them and the FFT
 macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-9), and after routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-1).
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-9), and after routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-2).
 
 The design is not signed off. The partition has been taken to GDS, with a
 hold ECO on its routed database, and through a full sign-off run (route-3,
@@ -27,7 +27,7 @@ taken to GDS (final-1). Its first whole sign-off run, on final-1, ended in
 SIGNOFF FAIL with 22 checks passed (among them DRC, LVS, equivalence,
 gate-level simulation, crossings, power and routing) and setup, hold,
 output hold, electrical, clock slew, IR drop, levels and record failed, and
-size and rtl open (runs/ofe_top_signoff_1.rst). Setup misses by 144.3 ps on
+size and rtl open (runs/ofe_top_signoff_1.rst). On final-1, setup misses by 144.3 ps on
 a ring clock gate's enable, hold by 126.0 ps at SS, and the static IR drop
 is 3.6% against 2.5%. Every miss is a row in tb/pending. The rtl mismatch
 is fixed in the RTL (commit e7e9a2a): the check on the final-1 netlist
@@ -38,8 +38,19 @@ The scan shift simulation through the top passes (24 chains, 53,020 flops
 through the partitions), as do the SLVT share (13.0%) and the channels
 (6.02 um).
 
-The clock stage was then changed for the test nets, the scan outputs and
-hold (cts-3, commit d7f8b30), and the top is being routed again from it.
+The clock stage then buffered and repaired the test nets, delayed the scan
+outputs that partitions drive, and repaired hold with 30 ps in hand in three
+passes (cts-3, commit d7f8b30). Routed again (route-4, clean after eight
+passes) and taken to GDS (final-2), the top passed slew, capacitance and
+port buffers but for 3 pins at up to 0.366 ns, shift-mode output hold, rtl
+and equivalence in a partial sign-off run; hold improved to -87.7 ps at SS
+on 246 endpoints (the configuration inputs), while setup TNS grew to
+-6.55 ns with a worst path of -112.9 ps, since hold buffers went onto paths
+between registers whose clocks lie 187 ps apart
+(runs/ofe_top_route_2.rst). final-2 is the top's current layout. Like
+final-1 it was synthesized from the RTL before commit e7e9a2a, which only
+renames the FFT's delay-line registers, and the rtl check compares it with
+the current RTL and passes.
 
 RTL freeze is declared at commit e7e9a2a, with the outlines 735.0 x 409.0 um
 (top, 1.80 to 1) and 77.976 x 76.41 um (partition) and the pin order of
@@ -65,9 +76,9 @@ and is an estimate.
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
-| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -144.3 ps (167 endpoints, TNS -3.77 ns), hold -126.0 ps at SS and -60.1 ps at FF, shift output hold -111.1 ps | final-1 | open, in tb/pending |
+| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -112.9 ps (247 endpoints, TNS -6.55 ns), hold -87.7 ps at SS and -52.2 ps at FF, shift output hold met; on final-1 setup -144.3 ps, hold -126.0 ps, output hold -111.1 ps | final-2, final-1 | open, in tb/pending |
 | Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | setup -95.7 ps, hold -126.0 ps at SS; hold -60.1 ps at FF | final-1 | open |
-| Slew, capacitance, port buffers | within the Liberty limits | 2.60 ns of slew on the test nets, 16 scan inputs unbuffered (sign-off) | final-1 | open, in tb/pending; repaired in cts-3 |
+| Slew, capacitance, port buffers | within the Liberty limits | 3 pins up to 0.366 ns of slew; capacitance and port buffers met (final-1: 238 pins up to 2.60 ns, 16 scan inputs unbuffered) | final-2 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
 | SLVT share | at most 28% of cells | 17.2% partition, 13.0% top | route-3, final-1 | met |
 | core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 744.6 to 905.5 ps (skew 161.0 ps) at SS, 465.4 to 547.0 ps (skew 81.6 ps) at FF; the balance on the partitions' views had read 861.3 to 954.2 ps | final-1 | open |
@@ -79,7 +90,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels (the top's DRC on 607 of 3,034 windows) | route-3 with ECO, final-1 | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | route-3, final-1 | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-1 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending); top: SIGNOFF FAIL, 22 checks passed, 6 failed, 2 open | route-3 with ECO, final-1 | open |
+| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending, run repeated at d4021d9); top: SIGNOFF FAIL on final-1 (22 checks passed, 6 failed, 2 open), and a partial run on final-2 | route-3 with ECO, final-1, final-2 | open |
 
 ## Closed and open
 
