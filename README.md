@@ -77,11 +77,11 @@ and is an estimate.
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -112.9 ps (247 endpoints, TNS -6.55 ns), hold -87.7 ps at SS and -52.2 ps at FF, shift output hold met; on final-1 setup -144.3 ps, hold -126.0 ps, output hold -111.1 ps | final-2, final-1 | open, in tb/pending |
-| Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | setup -95.7 ps, hold -126.0 ps at SS; hold -60.1 ps at FF | final-1 | open |
+| Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | final-2 at SS: setup -112.9 ps (TNS -5.91 ns), hold -38.0 ps; final-1: setup -95.7 ps, hold -126.0 ps at SS, -60.1 ps at FF | final-2, final-1 | open |
 | Slew, capacitance, port buffers | within the Liberty limits | 3 pins up to 0.366 ns of slew; capacitance and port buffers met (final-1: 238 pins up to 2.60 ns, 16 scan inputs unbuffered) | final-2 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
 | SLVT share | at most 28% of cells | 17.2% partition, 13.0% top | route-3, final-1 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 744.6 to 905.5 ps (skew 161.0 ps) at SS, 465.4 to 547.0 ps (skew 81.6 ps) at FF; the balance on the partitions' views had read 861.3 to 954.2 ps | final-1 | open |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 726.9 to 897.0 ps (skew 170.1 ps) at SS on final-2; 744.6 to 905.5 ps (skew 161.0 ps) at SS and 465.4 to 547.0 ps (skew 81.6 ps) at FF on final-1; the balance on the partitions' views had read 861.3 to 954.2 ps | final-2, final-1 | open |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
 | Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted: at most 158.7 ps, skew 7.1 ps (SS) | final-1 | met |
 | Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-1 | met |
