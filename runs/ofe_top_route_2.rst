@@ -71,7 +71,9 @@ setup.
 What was not run
 ----------------
 
-The checks left out above, and flat timing, scan shift, the Gray bus report
-and the physical check on final-2; they passed on final-1 except flat
+Flat timing of final-2 ran at SS only: setup -112.9 ps (TNS -5.91 ns),
+hold -38.0 ps, core_clk at 726.9 to 897.0 ps (170.1 ps of skew). The checks
+left out above, flat timing at FF, scan shift, the Gray bus report and the
+physical check were not run on final-2; they passed on final-1 except flat
 timing. The figures of clocks and ir on final-2 are given in tb/pending if
 the run reached them before this record was written.
