@@ -78,6 +78,7 @@ and is an estimate.
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -112.9 ps (247 endpoints, TNS -6.55 ns), hold -87.7 ps at SS and -52.2 ps at FF, shift output hold met; on final-1 setup -144.3 ps, hold -126.0 ps, output hold -111.1 ps | final-2, final-1 | open, in tb/pending |
 | Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | final-2 at SS: setup -112.9 ps (TNS -5.91 ns), hold -38.0 ps; final-1: setup -95.7 ps, hold -126.0 ps at SS, -60.1 ps at FF | final-2, final-1 | open |
+| Clock slew | 60 ps | 60.3 ps at TT on 3 of 22,748 clock pins (final-1: 61.3 ps on 6) | final-2 | open, in tb/pending |
 | Slew, capacitance, port buffers | within the Liberty limits | 3 pins up to 0.366 ns of slew; capacitance and port buffers met (final-1: 238 pins up to 2.60 ns, 16 scan inputs unbuffered) | final-2 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
 | SLVT share | at most 28% of cells | 17.2% partition, 13.0% top | route-3, final-1 | met |
