@@ -15,8 +15,10 @@ top_signoff := $(BUILD)/signoff/top_full
 # balance is off, because it delayed the whole register tree by 275 ps to
 # meet the partitions' internal latency. Hold is repaired with 30 ps in
 # hand, 10 more than at placement, because the routed wires took back up
-# to 60 ps at FF on final-1.
-TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_clock_gate_split.tcl top_cts_repair.tcl top_clock_partitions.tcl top_clock_balance.tcl top_test_nets.tcl)
+# to 60 ps at FF on final-1. Input ports that repair leaves short of hold
+# get delay cells at their registers' data pins, within those pins' setup
+# slack. The gate split was named here but not sourced until cts-4.
+TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_clock_gate_split.tcl top_cts_repair.tcl top_clock_partitions.tcl top_clock_balance.tcl top_test_nets.tcl top_port_hold.tcl)
 TOP_CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
   PRE_CTS_TCL=$(call hooks,top_cts_macros.tcl) POST_CTS_TCL=$(call hooks,top_cts_repair.tcl) \
@@ -28,6 +30,7 @@ TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
   CLOCK_BALANCE_TOLERANCE=20 CLOCK_BALANCE_STAGE=27 \
   CLOCK_BALANCE_VIEWS=$(call results,ofe_antenna)/ofe_antenna_slow.lib \
   TEST_PORT_BUFFER=BUFx4_ASAP7_75t_L SCAN_OUT_DELAY_BUFFER=BUFx2_ASAP7_75t_R SCAN_OUT_DELAY_STAGES=16 \
+  PORT_HOLD_CELL=BUFx2_ASAP7_75t_R PORT_HOLD_STAGE_PS=18 PORT_HOLD_SETUP_STAGE_PS=28 PORT_HOLD_SETUP_MARGIN=30 \
   HOLD_SLACK_MARGIN=30
 
 # Routing settings

@@ -20,6 +20,13 @@ add_pdn_connect -grid top -layers {M5 M6}
 # V6 cuts need 45 nm of space, more than the default array leaves
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 
+# The macro grids' halo is half the rows' halo (MACRO_ROWS_HALO_X and _Y,
+# 2 um), so that the top's M5 straps reach past the first row by a macro.
+# With equal halos the straps ended 12 nm below the first rail above each
+# partition, that rail kept its vias to M5 on only 70 of 136 straps, and
+# final-1's worst drop (3.59%) lay on it above partition 3.
+set macro_grid_halo 1.0
+
 # SRAMs: their M4 supply bars meet the M5 straps that cross them
 set rams {}
 foreach inst [find_macros] {
@@ -29,10 +36,10 @@ foreach inst [find_macros] {
   }
 }
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $rams \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid rams -layers {M4 M5}
 
 # Partitions: their M5 supply pins meet the M6 straps above them
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ofe_antenna \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}

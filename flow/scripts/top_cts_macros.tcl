@@ -1,9 +1,16 @@
 # Top clock tree setup
 
-# Estimate clock nets on M5, where the tree is routed with M4, since the
-# platform's 51 ohm/um clock wire is nearly three times M5's resistance.
-set_wire_rc -clock -layer M5
-puts "Clock wires estimated as M5"
+# Estimate clock nets as M6, where the top's long clock wires are routed.
+# The platform's 51 ohm/um clock wire is nearly three times M5's
+# resistance, and M5 itself still read the trunk slow: on final-2 the same
+# path from core_clk to a leaf's driver took 448.2 ps with M5 estimates at
+# cts-3 and 363.9 ps extracted, trunk wires 0.55 to 0.6 of their estimated
+# delay, so the balance, which reads these estimates, left the partitions'
+# flops (fed through short chains) 85 ps after the top's (median 872 ps
+# against 786 ps in the FFT). M6's resistance times capacitance is 0.63
+# of M5's.
+set_wire_rc -clock -layer M6
+puts "Clock wires estimated as M6"
 
 # Find the SRAMs' clock pins
 set ::sram_clock_pins {}
@@ -72,3 +79,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Split the clock gates whose registers spread wide, ahead of the tree
+source [file join [file dirname [info script]] top_clock_gate_split.tcl]

@@ -181,8 +181,11 @@ foreach pass {2 3} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# Delay the input ports' paths that repair left short of hold
+source [file join [file dirname [info script]] top_port_hold.tcl]
+check_placement -verbose
 
 # Report timing after repair
 puts "After repair"
