@@ -235,8 +235,12 @@ proc balance_group_registers { net target } {
 
 # Delay every subtree that ends early, from the root down
 # A subtree is delayed or advanced at its highest cell below which the
-# sinks already lie within twice the tolerance, so that a path from the root
-# passes one chain at most. Registers are not delayed one by one.
+# sinks already lie within twice the tolerance. A wider clock gate's
+# subtree is first delayed as a whole by what its latest sink lacks, so
+# that its sinks share that chain: on final-2, two leaves of one FFT delay-line gate each had a
+# chain of seven BUFx2 of their own, 190 and 258 ps extracted, which the
+# 5% derate and the shift paths between them turned into hold misses.
+# Registers are not delayed one by one.
 proc balance_pad { net target } {
   set changed 0
   set loads {}
@@ -262,6 +266,29 @@ proc balance_pad { net target } {
       lassign $::balance_latest([$inst getName]) latest earliest
       if { $latest - $earliest > 2 * $::balance_tolerance } {
         set output_net [[$inst getFirstOutput] getNet]
+        # Delay a clock gate's whole subtree by as much as its latest sink
+        # is early, ahead of the gate, so that the chain is shared by all
+        # its sinks, and only what the sinks below still lack is padded
+        # further down
+        set whole 0.0
+        if { [string match ICG* [[$inst getMaster] getName]] } {
+          set whole [expr { $target - $latest }]
+        }
+        if { $whole > $::balance_tolerance / 2.0 } {
+          set shift [balance_delay_pin $iterm $whole]
+          incr changed
+          puts [format "Clock balance: subtree of %s %.1f ps early as a whole, delayed %.1f ps" \
+            [$inst getName] $whole $shift]
+          balance_measure $output_net
+        } elseif { $whole < -$::balance_tolerance / 2.0 } {
+          set shift [balance_trim_pin $iterm [expr { -$whole }]]
+          if { $shift < 0 } {
+            incr changed
+            puts [format "Clock balance: subtree of %s %.1f ps late as a whole, advanced %.1f ps" \
+              [$inst getName] [expr { -$whole }] [expr { -$shift }]]
+            balance_measure $output_net
+          }
+        }
         set group_input [balance_group_registers $output_net $target]
         if { $group_input != "" } {
           set group_latest -1e9

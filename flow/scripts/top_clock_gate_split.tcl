@@ -5,6 +5,12 @@
 # gate is copied once per square of CLOCK_GATE_SPAN microns that its
 # registers occupy, with the copies on the same clock, enable and test
 # enable, so that every copy drives a small local tree.
+#
+# A gate whose registers mostly feed one another, as in the FFT's flip-flop
+# delay lines where each word's D comes from the word before it, stays
+# whole: copies would put consecutive stages on different subtrees, and on
+# cts-4 that skew left 42,286 hold misses that took 31,569 buffers before
+# the repair stopped at its buffer limit (RSZ-0060).
 
 set split_block [ord::get_db_block]
 set split_dbu [$split_block getDbUnitsPerMicron]
@@ -18,7 +24,50 @@ foreach inst [$split_block getInsts] {
   }
 }
 
+# The instance that drives a net, through buffers and inverters
+proc split_source { net } {
+  for { set level 0 } { $level < 4 && $net != "NULL" } { incr level } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if { ![string match BUF* $master_name] && ![string match INV* $master_name] } {
+      return [$inst getName]
+    }
+    set net "NULL"
+    foreach term [$inst getITerms] {
+      if { [$term isInputSignal] } {
+        set net [$term getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# How many of a gate's registers take their D from another of them
+proc split_internal { loads } {
+  set members [dict create]
+  foreach iterm $loads {
+    dict set members [[$iterm getInst] getName] 1
+  }
+  set internal 0
+  foreach iterm $loads {
+    set data [[$iterm getInst] findITerm D]
+    if { $data == "NULL" || [$data getNet] == "NULL" } {
+      continue
+    }
+    set source [split_source [$data getNet]]
+    if { $source != "" && [dict exists $members $source] } {
+      incr internal
+    }
+  }
+  return $internal
+}
+
 set split_count 0
+set split_kept 0
 foreach gate $split_gates {
   set output [[$gate getFirstOutput] getNet]
   set loads {}
@@ -44,6 +93,13 @@ foreach gate $split_gates {
     set y_max [expr { max($y_max, $y) }]
   }
   if { $x_max - $x_min <= $split_span && $y_max - $y_min <= $split_span } {
+    continue
+  }
+  set internal [split_internal $loads]
+  if { 4 * $internal >= [llength $loads] } {
+    incr split_kept
+    puts [format "Clock gate %s kept whole: %d of %d registers take D from another" \
+      [$gate getName] $internal [llength $loads]]
     continue
   }
   set columns [expr { int(ceil(($x_max - $x_min + 1) / double($split_span))) }]
@@ -96,6 +152,6 @@ foreach gate $split_gates {
     [llength $loads] [expr { ($x_max - $x_min) / double($split_dbu) }] \
     [expr { ($y_max - $y_min) / double($split_dbu) }] [expr { [dict size $squares] - 1 }]]
 }
-puts "Clock gate split: $split_count copies"
+puts "Clock gate split: $split_count copies, $split_kept spread gates kept whole"
 global_connect
 detailed_placement

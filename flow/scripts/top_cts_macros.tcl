@@ -80,5 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Split the clock gates whose registers spread wide, ahead of the tree
-source [file join [file dirname [info script]] top_clock_gate_split.tcl]
+# The gate split (top_clock_gate_split.tcl) is not run: with it, hold repair
+# on cts-4 met 42,199 endpoints short of the margin and stopped at its
+# buffer limit after 31,572 buffers (RSZ-0060), and the FFT input's
+# pipeline gate, split into 21 copies over 507 x 131 um, missed its enable
+# setup by 424.7 ps before repair

@@ -171,20 +171,24 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# Repair setup and hold at both corners
-# A hold pass stops when its worst endpoint does not improve, which on
-# cts-2 left 2,969 endpoints under 0 behind configuration inputs whose
-# hold cannot be repaired, so further passes take the rest.
-repair_timing_helper
-foreach pass {2 3} {
+# Repair setup, then the input ports' hold, then hold at both corners
+# The input ports that reach registers short of hold get delay cells of
+# their own first, since the hold repair does not take them and works from
+# the worst endpoint. A hold pass stops when its worst endpoint does not
+# improve, so further passes take the rest. On cts-4, 43,180 endpoints lay
+# under the margin before repair and the first pass stopped at the stock
+# limit of 20% of the instances in buffers (RSZ-0060) with 35.7 ns of hold
+# TNS left, so each pass may add HOLD_BUFFER_PERCENT.
+repair_timing_helper -setup
+estimate_parasitics -placement
+source [file join [file dirname [info script]] top_port_hold.tcl]
+foreach pass {1 2 3} {
   puts "Hold repair, pass $pass"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 }
 detailed_placement
 estimate_parasitics -placement
-
-# Delay the input ports' paths that repair left short of hold
-source [file join [file dirname [info script]] top_port_hold.tcl]
 check_placement -verbose
 
 # Report timing after repair

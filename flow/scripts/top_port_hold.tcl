@@ -18,7 +18,7 @@ set port_hold_cell [get_lib_cells -quiet */$::env(PORT_HOLD_CELL)]
 if { [llength $port_hold_cell] == 0 } {
   error "No Liberty cell for PORT_HOLD_CELL $::env(PORT_HOLD_CELL)"
 }
-set port_hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::port_hold_margin $::env(HOLD_SLACK_MARGIN)
 set port_hold_setup_margin $::env(PORT_HOLD_SETUP_MARGIN)
 set port_hold_stage_ps $::env(PORT_HOLD_STAGE_PS)
 set port_hold_setup_stage_ps $::env(PORT_HOLD_SETUP_STAGE_PS)
@@ -41,7 +41,7 @@ proc port_hold_pins { } {
 
 foreach round {1 2 3} {
   set misses [port_hold_pins]
-  puts [format "Port hold round %d: %d register inputs below %.1f ps" $round [llength $misses] $port_hold_margin]
+  puts [format "Port hold round %d: %d register inputs below %.1f ps" $round [llength $misses] $::port_hold_margin]
   if { [llength $misses] == 0 } {
     break
   }
@@ -50,7 +50,7 @@ foreach round {1 2 3} {
     lassign $miss pin_name slack start_name
     set pin [get_pins $pin_name]
     set setup_slack [get_property $pin slack_max]
-    set need [expr { $port_hold_margin - $slack }]
+    set need [expr { $::port_hold_margin - $slack }]
     set room [expr { $setup_slack - $port_hold_setup_margin }]
     # A stage gains less hold than it costs setup, since hold is judged on
     # the early derate and setup on the late one
