@@ -230,6 +230,36 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 router violations
      - 24,957 (207,083 cells, SLVT 10.7%)
+   * - place-10
+     - d035e7d
+     - ofe_top
+     - floorplan with the macro grids' halo at 1 um, placement of the frozen RTL (commit e7e9a2a)
+     - -48.9
+     - -748
+     - -12.0
+     - 0
+     - not run
+     - 17,870 (120,988 cells)
+   * - cts-4 (four trials)
+     - d035e7d and trial copies
+     - ofe_top
+     - clock stage with and without the gate split, clock wires as M5 or M6; each stopped in hold repair at the buffer limit (runs/ofe_top_clock_4.rst)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+   * - cts-5
+     - 9677463
+     - ofe_top
+     - clock stage: gate subtrees delayed as a whole, port hold cells, hold passes at 40% of instances; sinks 786.1 to 892.5 ps (runs/ofe_top_clock_4.rst)
+     - -20.9
+     - -759
+     - -18.7
+     - not run
+     - not run
+     - not recorded (231,938 instances, 72,095 hold cells)
 
 Records of the runs that decided something are in the .rst files beside
 this table.
