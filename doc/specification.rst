@@ -426,19 +426,19 @@ first stage.
 The top's core_clk tree starts from a BUFx24 beside the clock
 multiplexer, which stays beside its pin on the south edge. The flow's tree
 builder spreads it from the die's centre to the top's registers, SRAMs and
-clock gates, with each gate whose registers spread over more than 60 um
-split into copies, unless a quarter or more of those registers take their
-data from another of them, as in the FFT's flip-flop delay lines, where
-copies would put consecutive stages on different subtrees. Clock wires are
-estimated as M6 throughout the stage, because the routed trunk is faster
-than M5 estimates by about a fifth. The partitions' clock pins are fed separately along the
-row above their north edges. Every subtree that ends early is then delayed
-by a chain of small buffers to the latest arrival, counting a partition's
-internal latency from its view, so that the flops of both levels lie
+clock gates; clock gates are not split into copies, since the copies of
+the FFT input's pipeline gate missed their enables' setup by up to 433.8 ps
+before repair. Clock wires are estimated as M6 throughout the stage,
+because the routed trunk is faster than M5 estimates by about a fifth. The
+partitions' clock pins are fed separately along the row above their north
+edges. Every subtree that ends early is then delayed
+by a chain of small buffers to the latest arrival, a clock gate's subtree
+first as a whole ahead of the gate and then its leaves by what they still
+lack, counting a partition's internal latency from its view, so that the flops of both levels lie
 within the skew budget. The lane clock trees are built by the tree builder
-from their multiplexers at the partitions' lane pins. After timing repair,
-a register that an input port reaches short of hold gets delay cells ahead
-of its data pin alone, within that pin's setup slack.
+from their multiplexers at the partitions' lane pins. Between setup and
+hold repair, a register that an input port reaches short of hold gets delay
+cells ahead of its data pin alone, within that pin's setup slack.
 
 Floorplan
 ---------

@@ -8,16 +8,16 @@ top_inputs := $(call sdc,ofe_top) $(call sdc_support,ofe_top) $(call config,ofe_
 top_signoff := $(BUILD)/signoff/top_full
 
 # Clock tree settings
-# The SRAMs and partitions leave their clock nets before the tree is built,
-# and spread clock gates are split. After the tree, the SRAMs join the
-# register tree, the partitions get their own feed, and the latencies are
-# balanced, ahead of timing repair in POST_CTS_TCL. The builder's own
-# balance is off, because it delayed the whole register tree by 275 ps to
-# meet the partitions' internal latency. Hold is repaired with 30 ps in
-# hand, 10 more than at placement, because the routed wires took back up
-# to 60 ps at FF on final-1. Input ports that repair leaves short of hold
-# get delay cells at their registers' data pins, within those pins' setup
-# slack. The gate split was named here but not sourced until cts-4.
+# The SRAMs and partitions leave their clock nets before the tree is built.
+# After the tree, the SRAMs join the register tree, the partitions get their
+# own feed, and the latencies are balanced, ahead of timing repair in
+# POST_CTS_TCL. The builder's own balance is off, because it delayed the
+# whole register tree by 275 ps to meet the partitions' internal latency.
+# Hold is repaired with 30 ps in hand, 10 more than at placement, because
+# the routed wires took back up to 60 ps at FF on final-1. Input ports
+# short of hold get delay cells at their registers' data pins, within those
+# pins' setup slack. The gate split script is kept but not sourced
+# (top_cts_macros.tcl says why).
 TOP_CTS_SCRIPTS := $(call hooks,top_cts_macros.tcl top_clock_gate_split.tcl top_cts_repair.tcl top_clock_partitions.tcl top_clock_balance.tcl top_test_nets.tcl top_port_hold.tcl)
 TOP_CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \

@@ -260,6 +260,26 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - not recorded (231,938 instances, 72,095 hold cells)
+   * - route-5
+     - 9677463
+     - ofe_top
+     - global route without overflow (210,152 nets, at most 16.6% of a layer), detailed route clean after five passes (40,234, 5,072, 3,217, 104, 0) in 1 h 29 min on 14 threads
+     - not recorded
+     - not recorded
+     - -18.7 (clock stage, no repair after global route)
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+   * - final-3
+     - 9677463
+     - ofe_top
+     - fill, extraction, GDS and the routed report; whole sign-off run with --record (runs/ofe_top_signoff_3.rst)
+     - -62.4 (core reset register to g_ring[3]'s filling flag)
+     - -2,375 (flow report); -2,503 (sign-off)
+     - -33.8 at SS, -43.0 at FF (flow report)
+     - 0
+     - 0 router violations; sign-off drc passed
+     - 24,579 (201,680 cells, SLVT 10.9%)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

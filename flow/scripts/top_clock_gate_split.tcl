@@ -8,9 +8,8 @@
 #
 # A gate whose registers mostly feed one another, as in the FFT's flip-flop
 # delay lines where each word's D comes from the word before it, stays
-# whole: copies would put consecutive stages on different subtrees, and on
-# cts-4 that skew left 42,286 hold misses that took 31,569 buffers before
-# the repair stopped at its buffer limit (RSZ-0060).
+# whole, since copies would put consecutive stages on different subtrees.
+# The flow does not source this file (see top_cts_macros.tcl).
 
 set split_block [ord::get_db_block]
 set split_dbu [$split_block getDbUnitsPerMicron]

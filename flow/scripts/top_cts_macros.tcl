@@ -80,8 +80,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The gate split (top_clock_gate_split.tcl) is not run: with it, hold repair
-# on cts-4 met 42,199 endpoints short of the margin and stopped at its
-# buffer limit after 31,572 buffers (RSZ-0060), and the FFT input's
-# pipeline gate, split into 21 copies over 507 x 131 um, missed its enable
-# setup by 424.7 ps before repair
+# The gate split (top_clock_gate_split.tcl) is not run. On the cts-4 trials
+# it took 115 to 123 ps off the latest sink, but the FFT input's pipeline
+# gate, split into 21 copies over 507 x 131 um, missed its enable setup by
+# 424.7 ps before repair and 55 ps after it. Hold repair stopped at its
+# buffer limit in those trials with the split and without it alike.

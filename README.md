@@ -15,42 +15,37 @@ The picture is the partition after detailed routing (run route-2; the
 rebuilt route-3 has the same floorplan). The top after placement, with the
 partitions along the south edge, the ring macros behind them and the FFT
 macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-9), and after routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-2).
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-9), and after routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-3).
 
 The design is not signed off. The partition has been taken to GDS, with a
 hold ECO on its routed database, and through a full sign-off run (route-3,
-commit a9368dc) whose only failing item is one shift-mode hold endpoint at
-the head of a scan chain, 6.1 to 7.5 ps short, listed in tb/pending. The top
-was placed within the placement aim (place-9, -31.1 ps), given a clock tree
-of its own design (cts-2), routed without a router violation (route-2) and
-taken to GDS (final-1). Its first whole sign-off run, on final-1, ended in
-SIGNOFF FAIL with 22 checks passed (among them DRC, LVS, equivalence,
-gate-level simulation, crossings, power and routing) and setup, hold,
-output hold, electrical, clock slew, IR drop, levels and record failed, and
-size and rtl open (runs/ofe_top_signoff_1.rst). On final-1, setup misses by 144.3 ps on
-a ring clock gate's enable, hold by 126.0 ps at SS, and the static IR drop
-is 3.6% against 2.5%. Every miss is a row in tb/pending. The rtl mismatch
-is fixed in the RTL (commit e7e9a2a): the check on the final-1 netlist
-against the current RTL finds none. Flat timing of the whole hierarchy on
-final-1 reads setup -95.7 ps and hold -126.0 ps at SS, and core_clk arrives
-at 744.6 to 905.5 ps (161 ps of skew) at SS and 465.4 to 547.0 ps at FF.
-The scan shift simulation through the top passes (24 chains, 53,020 flops
-through the partitions), as do the SLVT share (13.0%) and the channels
-(6.02 um).
+commit a9368dc, repeated at commit d4021d9) whose only failing item is one
+shift-mode hold endpoint at the head of a scan chain, 6.1 to 7.5 ps short,
+listed in tb/pending.
 
-The clock stage then buffered and repaired the test nets, delayed the scan
-outputs that partitions drive, and repaired hold with 30 ps in hand in three
-passes (cts-3, commit d7f8b30). Routed again (route-4, clean after eight
-passes) and taken to GDS (final-2), the top passed slew, capacitance and
-port buffers but for 3 pins at up to 0.366 ns, shift-mode output hold, rtl
-and equivalence in a partial sign-off run; hold improved to -87.7 ps at SS
-on 246 endpoints (the configuration inputs), while setup TNS grew to
--6.55 ns with a worst path of -112.9 ps, since hold buffers went onto paths
-between registers whose clocks lie 187 ps apart
-(runs/ofe_top_route_2.rst). final-2 is the top's current layout. Like
-final-1 it was synthesized from the RTL before commit e7e9a2a, which only
-renames the FFT's delay-line registers, and the rtl check compares it with
-the current RTL and passes.
+The top's current layout is final-3 (commit 9677463): the frozen RTL placed
+on a grid whose macro halo no longer cuts the first rail above the
+partitions (place-10), a clock stage that balances on M6 wire estimates,
+delays each clock gate's subtree as a whole, gives the configuration inputs
+hold cells of their own and repairs hold with up to 40% of the instances in
+buffers (cts-5, runs/ofe_top_clock_4.rst), and a clean route (route-5, five
+passes, 1 h 29 min on 14 threads). Its whole sign-off run with --record
+had, when this was written, reported every check but routing, levels and
+record: 21 pass (among them DRC, LVS, equivalence, rtl, gate-level
+simulation, mutants, crossings, power, grid and macros), and slack (setup
+and hold), electrical (slew), clocks (clock slew), ir and size are open in
+tb/pending. Setup misses by 62.4 ps at SS on 135 endpoints
+(TNS -2.50 ns; final-2: -112.9 ps, 247, -6.55 ns), hold by 16.0 ps at SS on
+12 endpoints and by 43.0 ps at FF on 499 (final-2: -87.7 ps on 246, -52.2 ps
+on 263), and the static IR drop is 3.37% on VDD and 3.65% on VSS against 2.5%, now only at the 6 um wide phase table macro (standard cells at most 1.8%). Every miss is a row in tb/pending. Flat timing of both
+levels on final-3 reads setup -62.4 ps and hold -30.0 ps at SS, hold
+-104.5 ps at FF on 1,024 endpoints, and core_clk at 738.2 to 891.2 ps at
+SS (153.0 ps of skew) and 416.4 to 607.3 ps at FF (190.9 ps). Scan shift
+through all 24 chains (53,020 flops), the Gray buses at SS and FF, the SLVT
+share (11.0%) and the channels (6.02 um) pass on final-3.
+
+Earlier top runs are in runs/: final-1, the first whole sign-off run
+(runs/ofe_top_signoff_1.rst), and final-2 (runs/ofe_top_route_2.rst).
 
 RTL freeze is declared at commit e7e9a2a, with the outlines 735.0 x 409.0 um
 (top, 1.80 to 1) and 77.976 x 76.41 um (partition) and the pin order of
@@ -65,33 +60,34 @@ and is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off on final-1 (commit 909a832) | met |
-| Bench run time | under 40 s in Verilator | 52 to 63 s in all (CI dry runs and sign-off runs, on a loaded machine) | sign-off on final-1 | open, in tb/pending |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off on final-3 (commit 9677463) | met |
+| Bench run time | under 40 s in Verilator | 49 s in all (sign-off on final-3); 52 to 63 s in earlier runs on a loaded machine | sign-off on final-3 | open, in tb/pending |
 | Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,370 cells at synthesis, buffers and ties aside | sign-off on final-1 | open, in tb/pending |
+| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | route-3 with ECO | met |
 | Partition hold, routed, every corner, both modes | 0 ps | func met; shift -7.5 ps at FF on one endpoint (sign-off) | route-3 with ECO | open, in tb/pending |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
-| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -112.9 ps (247 endpoints, TNS -6.55 ns), hold -87.7 ps at SS and -52.2 ps at FF, shift output hold met; on final-1 setup -144.3 ps, hold -126.0 ps, output hold -111.1 ps | final-2, final-1 | open, in tb/pending |
-| Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | final-2 at SS: setup -112.9 ps (TNS -5.91 ns), hold -38.0 ps; final-1: setup -95.7 ps, hold -126.0 ps at SS, -60.1 ps at FF | final-2, final-1 | open |
-| Clock slew | 60 ps | 60.3 ps at TT on 3 of 22,748 clock pins (final-1: 61.3 ps on 6) | final-2 | open, in tb/pending |
-| Slew, capacitance, port buffers | within the Liberty limits | 3 pins up to 0.366 ns of slew; capacitance and port buffers met (final-1: 238 pins up to 2.60 ns, 16 scan inputs unbuffered) | final-2 | open, in tb/pending |
+| Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
+| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off: setup -62.4 ps (135 endpoints, TNS -2.50 ns), hold -16.0 ps at SS (12), -24.5 ps at TT (45), -43.0 ps at FF (499); final-2: setup -112.9 ps, hold -87.7 ps at SS | final-3, final-2 | open, in tb/pending |
+| Flat timing of both levels (sta, both netlists and SPEF) | setup and hold met | final-3: setup -62.4 ps (TNS -2.02 ns), hold -30.0 ps at SS; hold -104.5 ps at FF (1,024 endpoints) | final-3 | open, in tb/pending |
+| Clock slew | 60 ps | 74.8 ps at TT on 10 of 22,748 clock pins (final-2: 60.3 ps on 3) | final-3 | open, in tb/pending |
+| Slew, capacitance, port buffers | within the Liberty limits | 9 pins up to 0.419 ns of slew; capacitance and port buffers met | final-3 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
-| SLVT share | at most 28% of cells | 17.2% partition, 13.0% top | route-3, final-1 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 726.9 to 897.0 ps (skew 170.1 ps) at SS on final-2; 744.6 to 905.5 ps (skew 161.0 ps) at SS and 465.4 to 547.0 ps (skew 81.6 ps) at FF on final-1; the balance on the partitions' views had read 861.3 to 954.2 ps | final-2, final-1 | open |
+| SLVT share | at most 28% of cells | 17.2% partition, 11.0% top | route-3, final-3 | met |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 738.2 to 891.2 ps (skew 153.0 ps) at SS and 416.4 to 607.3 ps (skew 190.9 ps) at FF on final-3; final-2: 726.9 to 897.0 ps at SS | final-3 | open |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
-| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted: at most 158.7 ps, skew 7.1 ps (SS) | final-1 | met |
-| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-1 | met |
+| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted: at most 136.7 ps, skew 7.1 ps (SS) | final-3 | met |
+| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-3 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | ir passed at the partition; top 3.59% VDD, 3.64% VSS | route-3 with ECO, final-1 | top open, in tb/pending |
-| DRC, LVS | clean | drc and lvs passed at both levels (the top's DRC on 607 of 3,034 windows) | route-3 with ECO, final-1 | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | route-3, final-1 | met |
-| Channels between partitions | at most 10 um | 6.02 um | final-1 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending, run repeated at d4021d9); top: SIGNOFF FAIL on final-1 (22 checks passed, 6 failed, 2 open), and a partial run on final-2 | route-3 with ECO, final-1, final-2 | open |
+| Static IR drop | 0.5% partition, 2.5% top | ir passed at the partition; top 3.37% VDD, 3.65% VSS at the phase table macro, standard cells at most 1.8% (final-1: 3.59% and 3.64%) | route-3 with ECO, final-3 | top open, in tb/pending |
+| DRC, LVS | clean | drc and lvs passed at both levels (the top's DRC on 607 of 3,034 windows) | route-3 with ECO, final-3 | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | route-3, final-3 | met |
+| Channels between partitions | at most 10 um | 6.02 um | final-3 | met |
+| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending, run repeated at d4021d9); top on final-3: 21 checks pass, slack, electrical, clocks, ir and size open, routing, levels and record not reported when written | route-3 with ECO, final-3 | open |
 
 ## Closed and open
 
@@ -102,25 +98,27 @@ the outlines and pin order; the self-checking bench, bit-exact against the
 model; coverage and mutants in CI; constraints for both levels in the func
 and shift modes; the partition from RTL to GDS with scan, its clock trees,
 a shift-mode hold repair, detailed routing and a sign-off run; the top to
-GDS (final-1) with its first whole sign-off run, in which DRC, LVS,
-equivalence, gate-level simulation, crossings, power and routing pass; the
-project's own checks of the partition (`make checks-ofe_antenna`), of the
-RTL (four-state reset simulation and crossing latency, `make checks-rtl`)
-and of the top on final-1 (scan shift through all 24 chains, Gray buses at
-SS and FF, SLVT share and channels pass; flat timing runs and fails on
-setup, hold and the core_clk tree).
+GDS (final-3) with a whole sign-off run with --record, in which DRC, LVS,
+equivalence, rtl, gate-level simulation, crossings, power, grid, macros and
+routing pass; the project's own checks of the partition
+(`make checks-ofe_antenna`), of the RTL (four-state reset simulation and
+crossing latency, `make checks-rtl`) and of the top on final-3 (scan shift
+through all 24 chains, Gray buses at SS and FF, SLVT share and channels
+pass; flat timing runs and fails on setup, hold and the core_clk tree).
 
-Open: the top's setup on the ring clock gates' enables and ring paths; the
-top's hold (scan inputs across gate subtrees, SRAM write data at FF, the
-configuration inputs), where the 5% derate on about 900 ps of unshared
-clock path costs up to 90 ps; the core_clk tree's insertion (905.5 ps flat
-at SS against 600 ps) and its flat skew (161.0 ps against 100 ps, where the
-balance on the partitions' views read 92.9 ps); the top's static IR drop
-(3.6% against 2.5%); the test nets' slew and the scan outputs' hold, which
-cts-3 repairs and which wait for its routed run; the top's cell count; the
-partition's shift-mode hold at the head of scan_in[0]'s chain; the bench's
-run time (52 to 63 s against 40 s). The pending list is
-[tb/pending](tb/pending).
+Open: the top's setup (-62.4 ps, led by the core reset register's fan-out
+to the rings); the top's hold at FF (-43.0 ps by sign-off, -104.5 ps flat),
+where the balance, made at SS, leaves the partitions' feed of small cells
+and the top's wire-heavy trunk about 187 ps apart at FF; five configuration
+decode registers that take the word from the pins, whose setup and hold
+both count from the mean clock arrival (an RTL change after freeze); the
+core_clk tree's insertion (891.2 ps flat at SS against 600 ps) and skew
+(153.0 ps at SS, 190.9 ps at FF, against 100 ps); the IR drop at the phase
+table macro (3.4% and 3.6% against 2.5%); clock slew on 10 pins and data
+slew on 9; the top's cell count; the partition's shift-mode hold at the
+head of scan_in[0]'s chain and with it the levels check; the bench's run
+time (49 s against 40 s); `make signoff` from a clean checkout, not run
+whole. The pending list is [tb/pending](tb/pending).
 
 ## Tools
 
