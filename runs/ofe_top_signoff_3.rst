@@ -3,8 +3,12 @@ Top sign-off on final-3
 
 `signoff run signoff/ofe_top.toml -j 8 --record` ran on final-3 (layout of
 commit 9677463: place-10, cts-5, route-5), with the partition's route-3
-layout and views. The routing, levels and record items had not reported when this record
-was written; every other check had.
+layout and views. It took 2 h 16 min and ended in SIGNOFF FAIL: 23 checks passed, slack,
+electrical, clocks, ir, size and levels open, and record failed because
+the pending row for the missing ofe_top figures had nothing left under it;
+the run wrote 14 figures to runs/signoff.csv (setup -62.419 ps, hold
+-42.967 ps, power 308.7 mW at TT, 24,578.6 um2 of cells, 1.345 m of wire),
+and the row is removed.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +39,16 @@ was written; every other check had.
      - pass
    * - routing
      - pass
-     - not reported yet
+     - pass
    * - size
      - open, 110,370 cells
      - open, 110,410 cells
    * - levels
      - fail (partition run older than the top's RTL)
-     - not reported yet
+     - open: the partition's run is OPEN on its shift hold
    * - record
      - error (no row)
-     - not reported yet
+     - fail on the stale pending row; figures recorded
 
 The worst setup path is the core reset register's fan-out to the rings'
 filling flags, through a placement buffer tree of BUFx2 to BUFx5 with up to

@@ -30,11 +30,12 @@ delays each clock gate's subtree as a whole, gives the configuration inputs
 hold cells of their own and repairs hold with up to 40% of the instances in
 buffers (cts-5, runs/ofe_top_clock_4.rst), and a clean route (route-5, five
 passes, 1 h 29 min on 14 threads). Its whole sign-off run with --record
-had, when this was written, reported every check but routing, levels and
-record: 21 pass (among them DRC, LVS, equivalence, rtl, gate-level
-simulation, mutants, crossings, power, grid and macros), and slack (setup
-and hold), electrical (slew), clocks (clock slew), ir and size are open in
-tb/pending. Setup misses by 62.4 ps at SS on 135 endpoints
+ended in SIGNOFF FAIL with 23 checks passed (among them DRC, LVS,
+equivalence, rtl, gate-level simulation, mutants, crossings, power, grid,
+macros and routing), slack, electrical, clocks, ir, size and levels open in
+tb/pending, and record failed only because tb/pending still held its row
+for the missing ofe_top figures, which that run wrote to runs/signoff.csv;
+the row is now removed. Setup misses by 62.4 ps at SS on 135 endpoints
 (TNS -2.50 ns; final-2: -112.9 ps, 247, -6.55 ns), hold by 16.0 ps at SS on
 12 endpoints and by 43.0 ps at FF on 499 (final-2: -87.7 ps on 246, -52.2 ps
 on 263), and the static IR drop is 3.37% on VDD and 3.65% on VSS against 2.5%, now only at the 6 um wide phase table macro (standard cells at most 1.8%). Every miss is a row in tb/pending. Flat timing of both
@@ -87,7 +88,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels (the top's DRC on 607 of 3,034 windows) | route-3 with ECO, final-3 | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | route-3, final-3 | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-3 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending, run repeated at d4021d9); top on final-3: 21 checks pass, slack, electrical, clocks, ir and size open, routing, levels and record not reported when written | route-3 with ECO, final-3 | open |
+| Sign-off at every level | SIGNOFF PASS | partition: shift hold only (pending, run repeated at d4021d9); top on final-3: SIGNOFF FAIL, 23 checks passed, 6 open (slack, electrical, clocks, ir, size, levels), record failed on its stale pending row (removed) | route-3 with ECO, final-3 | open |
 
 ## Closed and open
 
