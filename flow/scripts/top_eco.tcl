@@ -207,39 +207,70 @@ set hold_start [worst_hold]
 puts [format "ECO: SLVT share %.1f%%" [slvt_share]]
 
 # Hold: speed up the clock of a capture register or macro through the
-# buffers above its leaf net that feed nothing else, most of them RVT
-# balance buffers. The ring SRAMs' write data, for one, arrives within the
-# SRAM's hold time at FF. Every sink of the leaf net moves with it, so a
-# step is kept only while their own setup checks and the hold of the paths
-# that they launch stay within their margins. Clock gates are left out,
-# since their subtrees would move too.
-proc clock_chain { clock_pin } {
-  set chain {}
-  set net [get_nets -of_objects $clock_pin]
-  set sinks [get_cells -of_objects [get_pins -of_objects $net -filter "direction==input"]]
-  foreach sink $sinks {
-    if { [string match ICG* [get_property $sink ref_name]] } {
+# buffers and clock gates above it, most of them RVT balance buffers. The
+# ring SRAMs' write data, for one, arrives within the SRAM's hold time at
+# FF, and a scan hop between two rings' clock gates has no cell on its data
+# path. Every sink below a swapped cell moves with it, so a step is kept
+# only while their own setup checks and the hold of the paths that they
+# launch stay within their margins, and the chain stops at a cell with more
+# than 300 sinks below it, which keeps each step's checks short.
+set clock_sink_limit 300
+
+proc clock_cell { cell } {
+  return [regexp {^(BUF|ICG).*_ASAP7_75t_} [get_property $cell ref_name]]
+}
+
+# Registers, macros and partitions below a clock cell, or nothing when
+# there are more than the limit
+proc clock_sinks { cell limit } {
+  set sinks {}
+  set queue [list $cell]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach output [get_pins -of_objects $current -filter "direction==output"] {
+      foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+        set inst [get_cells -of_objects $pin]
+        if { [clock_cell $inst] } {
+          lappend queue $inst
+        } else {
+          lappend sinks $inst
+        }
+      }
+    }
+    if { [llength $sinks] > $limit } {
       return {}
     }
   }
+  return $sinks
+}
+
+# The clock cells above a clock pin, nearest first, each with its sinks
+proc clock_chain { clock_pin } {
+  set chain {}
   set pin $clock_pin
   while { 1 } {
-    set net [get_nets -of_objects $pin]
-    if { [llength $chain] > 0 && [llength [get_pins -of_objects $net -filter "direction==input"]] != 1 } {
-      break
-    }
-    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
     if { [llength $driver] != 1 } {
       break
     }
     set cell [get_cells -of_objects $driver]
-    if { ![regexp {^BUF.*_ASAP7_75t_} [get_property $cell ref_name]] } {
+    if { ![clock_cell $cell] } {
       break
     }
-    lappend chain $cell
-    set pin [get_pins -of_objects $cell -filter "direction==input"]
+    set sinks [clock_sinks $cell $::clock_sink_limit]
+    if { [llength $sinks] == 0 } {
+      break
+    }
+    lappend chain [list $cell $sinks]
+    set pin [get_pins -of_objects $cell -filter "direction==input && is_clock==1"]
+    if { [llength $pin] != 1 } {
+      set pin [get_pins -of_objects $cell -filter "direction==input"]
+    }
+    if { [llength $pin] != 1 } {
+      break
+    }
   }
-  return [list $chain $sinks]
+  return $chain
 }
 
 proc sinks_slack { sinks side kind } {
@@ -250,13 +281,14 @@ proc sinks_slack { sinks side kind } {
   return $worst
 }
 
-# Speed up the chain one buffer at a time while the goal, a command, stays
+# Speed up the chain one cell at a time while the goal, a command, stays
 # under the margin. A step is kept only if the goal gains and the sinks'
 # own setup checks and the hold of the paths that they launch stay within
 # their margins.
-proc speed_up_clock { chain sinks goal margin reason } {
+proc speed_up_clock { chain goal margin reason } {
   set count 0
-  foreach cell $chain {
+  foreach link $chain {
+    lassign $link cell sinks
     if { [{*}$goal] >= $margin } {
       break
     }
@@ -292,11 +324,11 @@ for { set round 0 } { $round < 2 } { incr round } {
     if { [llength $clock_pin] != 1 } {
       continue
     }
-    lassign [clock_chain $clock_pin] chain sinks
-    foreach sink $sinks {
+    set chain [clock_chain $clock_pin]
+    foreach sink [lindex $chain 0 1] {
       dict set done [get_full_name $sink] 1
     }
-    incr chain_swaps [speed_up_clock $chain $sinks [list input_slack $capture min] $hold_margin \
+    incr chain_swaps [speed_up_clock $chain [list input_slack $capture min] $hold_margin \
                         "clock of [get_full_name $capture]"]
   }
 }
@@ -346,6 +378,75 @@ set setup_swaps [tune_data_paths max $setup_margin faster 6 min $hold_margin set
 puts "ECO: $setup_swaps setup swaps"
 report_state "after the setup swaps"
 
+# Step the capture register itself to another threshold voltage, which
+# moves its setup and hold times by a few ps (RVT for hold at the scan
+# inputs of ring registers whose scan hop has no cell to slow, LVT at the
+# output FIFO's select). A step is kept only if the endpoint gains
+# and every other check at the register and every path that it launches
+# stays within its margin. A clock gate moves every sink below it, whose
+# checks are held in the same way.
+proc tune_capture { kind margin reason } {
+  set count 0
+  set margins [dict create max $::setup_margin min $::hold_margin]
+  foreach name [endpoints_under $kind $margin] {
+    set endpoint [get_pins $name]
+    set inst [get_cells -of_objects $endpoint]
+    set ref [get_property $inst ref_name]
+    if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $ref -> stem vt]
+         || [get_property $endpoint slack_$kind] >= $margin } {
+      continue
+    }
+    set sinks {}
+    if { [clock_cell $inst] } {
+      set sinks [clock_sinks $inst $::clock_sink_limit]
+      if { [llength $sinks] == 0 } {
+        continue
+      }
+    }
+    set before [dict create]
+    foreach check {max min} {
+      dict set before input $check [input_slack $inst $check]
+      dict set before output $check [output_slack $inst $check]
+    }
+    set sinks_setup [sinks_slack $sinks input max]
+    set sinks_hold [sinks_slack $sinks output min]
+    set best_ref $ref
+    set best [get_property $endpoint slack_$kind]
+    foreach step {R L SL} {
+      if { $step == $vt } {
+        continue
+      }
+      replace_cell $inst $stem$step
+      set keep [expr { [get_property $endpoint slack_$kind] > $best }]
+      foreach check {max min} {
+        set check_margin [dict get $margins $check]
+        foreach side {input output} {
+          if { [${side}_slack $inst $check] < min($check_margin, [dict get $before $side $check]) } {
+            set keep 0
+          }
+        }
+      }
+      if { [sinks_slack $sinks input max] < min($::setup_margin, $sinks_setup)
+           || [sinks_slack $sinks output min] < min($::hold_margin, $sinks_hold)
+           || ($step == "SL" && [slvt_share] > $::env(ECO_SLVT_PERCENT)) } {
+        set keep 0
+      }
+      if { $keep } {
+        set best [get_property $endpoint slack_$kind]
+        set best_ref $stem$step
+      }
+      replace_cell $inst $ref
+    }
+    if { $best_ref != $ref } {
+      replace_cell $inst $best_ref
+      puts $::swap_log "[get_full_name $inst] $ref $best_ref $reason at $name"
+      incr ::swaps
+      incr count
+    }
+  }
+  return $count
+}
+
 # Setup: where the data path is spent, speed up the launching register's or
 # partition's clock in the same way
 set launch_swaps 0
@@ -375,20 +476,30 @@ foreach name [endpoints_under max $setup_margin] {
   if { $clock_pin == "" } {
     continue
   }
-  lassign [clock_chain $clock_pin] chain sinks
-  foreach sink $sinks {
+  set chain [clock_chain $clock_pin]
+  foreach sink [lindex $chain 0 1] {
     dict set done [get_full_name $sink] 1
   }
-  incr launch_swaps [speed_up_clock $chain $sinks [list endpoint_slack $endpoint max] $setup_margin \
+  incr launch_swaps [speed_up_clock $chain [list endpoint_slack $endpoint max] $setup_margin \
                        "clock of [get_full_name $launch]"]
 }
 puts "ECO: $launch_swaps launch clock swaps"
 report_state "after the launch clock swaps"
 
+# The clock swaps above move the register that the port delays refer to,
+# so the capture registers are stepped after them
+set capture_swaps [tune_capture max $setup_margin "setup capture"]
+puts "ECO: $capture_swaps setup capture swaps"
+report_state "after the setup capture swaps"
+
 # Hold: slow down the data paths
 set hold_swaps [tune_data_paths min $hold_margin slower 2 max $setup_margin hold]
 puts "ECO: $hold_swaps hold swaps"
 report_state "after the hold swaps"
+
+set capture_swaps [tune_capture min $hold_margin "hold capture"]
+puts "ECO: $capture_swaps hold capture swaps"
+report_state "after the hold capture swaps"
 
 # Slew: speed up the driver of each pin over its limit, while the hold of
 # the paths through the driver stays within its margin
@@ -431,6 +542,15 @@ foreach corner $::env(CORNERS) {
   report_check_types -max_slew -max_capacitance -violators -scenes $corner
 }
 puts [format "ECO: %d swaps, SLVT share %.1f%%, list in %s" $::swaps [slvt_share] $swap_file]
+
+# Report the endpoints still under the margins
+set ends_file $::env(REPORTS_DIR)/5_4_eco_ends.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -slack_max $setup_margin -format end > $ends_file
+foreach corner $::env(CORNERS) {
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $hold_margin -format end >> $ends_file
+}
 
 # Stop if the swaps left the worst setup or hold slack below the route's
 set setup_end [worst_slack max slow]
