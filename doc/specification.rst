@@ -448,11 +448,14 @@ path nearest the register that has.
 After routing, the top is repaired once more by threshold-voltage swaps
 alone. The three threshold voltages of an ASAP7 cell share its footprint
 and pin shapes, so no wire changes and no route is needed. Where a register
-or SRAM misses hold, the balance buffers above its leaf are swapped towards
-SLVT, which clocks that leaf earlier, and the same is done above a launching
-register or partition that is short of setup. Cells of a data path are
-swapped towards SLVT for setup and towards RVT for hold. A swap is kept only
-while every path through the changed cells keeps 5 ps. The ECO reads the
+or SRAM misses hold, the buffers and clock gates above it are swapped
+towards SLVT, as long as at most 300 sinks lie below the swapped cell, which
+clocks those sinks earlier, and the same is done above a launching register
+or partition that is short of setup. Cells of a data path are swapped
+towards SLVT for setup and towards RVT for hold, and a capture register that
+still misses is stepped to the threshold voltage that gives it the shorter
+setup or hold time. A swap is kept only while every path through the
+changed cells, and every sink below a changed clock cell, keeps 5 ps. The ECO reads the
 constraints again on the extracted wires, because the ports' delays refer
 to the register nearest the mean clock arrival of the routed tree.
 

@@ -1,5 +1,5 @@
-Top timing ECO by threshold-voltage swaps (top-eco-1 and top-eco-2)
-===================================================================
+Top timing ECO by threshold-voltage swaps (top-eco-1 to top-eco-3)
+==================================================================
 
 final-4 missed setup by 76.0 ps at SS and hold by 28.0 ps at FF in its
 sign-off run, and the routed top had no repair after the clock stage. A
@@ -185,4 +185,74 @@ clocked 122 ps early) or a cell added in the route. The register chosen
 for the mean clock arrival is fixed in the SDC that the clock stage writes,
 on placement parasitics, and the route stage reads it as it is; reading the
 constraints again after global route is left for the next rebuild.
+
+top-eco-3: clock gates and capture registers
+--------------------------------------------
+
+final-6's functional hold misses at FF were seven scan hops between rings.
+On the worst, ``g_ring[0].u_ring/pack_high[212]`` to
+``g_ring[1].u_ring/write_sample[1]``'s scan input, the launching clock
+reached 398.3 ps and the capture clock 482.6 ps at FF, 85 ps apart, and
+the data path holds no cell. The capture clock passes five RVT balance
+buffers above ring 1's ``u_sample_gate``, which top-eco-2 did not reach,
+because its clock chains stopped at the first net with more than one sink
+and left clock gates out.
+
+The stage of commit c133d69 follows a clock chain up through clock gates
+and shared buffers as long as at most 300 sinks lie below the cell, and
+holds every one of those sinks to the same margins: their setup checks and
+the hold of the paths that they launch. A new pass then steps a capture
+register that still misses to another threshold voltage. A register's
+setup and hold times move by a few ps with it, on the scan inputs of ring
+registers towards RVT (``pack_low[42]`` of ring 1 from -8.7 to -6.9 ps) and
+on the output FIFO's ``select`` towards LVT (-6.6 to -3.2 ps at FF). The
+setup pass of this kind runs after the clock swaps, because those move the
+register that the port delays refer to. Run on route-6 in a scratch
+variant, with the script copied aside::
+
+  ECO: 185 clock chain swaps
+  ECO: 34 setup swaps
+  ECO: 14 launch clock swaps
+  ECO: 0 setup capture swaps
+  ECO: 16 hold swaps
+  ECO: 3 hold capture swaps
+  ECO: 4 slew swaps
+  ECO: 258 swaps, SLVT share 11.3%, list in .../5_4_eco_swaps.rpt
+  ECO: worst setup -76.0 -> -2.6 ps, worst hold -28.0 -> -3.2 ps
+
+.. list-table:: Flow's extraction of route-6, 5% OCV
+   :header-rows: 1
+
+   * - Item
+     - after top-eco-2
+     - after top-eco-3
+   * - Setup, SS
+     - -2.6 ps, 1 endpoint
+     - -2.6 ps, 1 endpoint (``u_cfg_decoder/commit_taken``)
+   * - Hold, SS / TT
+     - +1.9 / -0.8 ps
+     - +1.9 / +2.0 ps
+   * - Hold, FF
+     - -10.3 ps, 7 endpoints
+     - -3.2 ps, 1 endpoint (``out_ready`` to ``u_out_fifo/select``)
+
+On sign-off's parasitics of final-6, the configuration decoder's
+``commit_taken`` read -0.3 ps after top-eco-3 and +2.3 ps with that register
+swapped to SLVT, but the stage's own extraction, with the TT corner, rejects
+that swap, and the miss stays. The shift mode is still not timed by the
+stage. An attempt to time both modes in one session, with the timer's
+``read_sdc -mode`` and ``define_scene``, did not switch back to the first
+mode once a second one was read, so it was dropped. In the shift mode the
+two port paths that miss (``cfg_data`` to the configuration decoder and
+``out_ready`` to the output FIFO) are already RVT with hold buffers, so no
+swap is left for them; they need the clock stage to clock their registers
+nearer the mean arrival.
+
+One trial failed with ``[ERROR STA-0341] incomplete command at end of
+file`` after its script had been changed in place while it ran, although
+both versions of the script are complete. Trials now run on a copy of the
+script.
+
+top-eco-3 was not signed off on route-6. It runs in the rebuild of
+``make signoff`` (below).
 
