@@ -212,7 +212,7 @@ variant, with the script copied aside::
 
   ECO: 185 clock chain swaps
   ECO: 34 setup swaps
-  ECO: 14 launch clock swaps
+  ECO: 16 launch clock swaps
   ECO: 0 setup capture swaps
   ECO: 16 hold swaps
   ECO: 3 hold capture swaps
@@ -253,6 +253,71 @@ file`` after its script had been changed in place while it ran, although
 both versions of the script are complete. Trials now run on a copy of the
 script.
 
-top-eco-3 was not signed off on route-6. It runs in the rebuild of
-``make signoff`` (below).
+top-eco-3 was not signed off on route-6. It ran in the rebuild of
+``make signoff`` below.
+
+make signoff (final-7)
+----------------------
+
+``make signoff NUM_CORES=12`` ran in a fresh clone with an empty build
+folder. The partition's stages from synthesis to its views and the top's
+synthesis and floorplan ran at commit db17377; the run was stopped there
+and resumed at a311bea, whose stage inputs are the same, and the clone was
+moved to c133d69, which changes the ECO script alone, while the top was in
+detailed routing, so the ECO stage ran that commit's script. The partition
+came out as eco-2 and signed off again (SIGNOFF PASS, 26 checks, setup
++15.9 ps, hold +2.9 ps, wire length 73,827 um). The top's clock stage gave
+cts-7's figures (sinks 721.5 to 820.0 ps, 3,535 balance cells, setup
+-3.2 ps, hold +1.4 ps), and its detailed route cleared the same markers in
+the same seven passes as route-6 (38,898 to 0, 1 h 36 min on 12 threads).
+The ECO stage then made exactly the 258 swaps of the trial above. The
+top's sign-off run reads::
+
+  fail cells: 1.1041e+05 cells (at most 57000), buffers and ties aside; 38000 planned
+  fail slew/func/FF: 9 pins over; worst g_ring[7].u_ring/_3434_/A 0.3247 ns (at most 0.32) (and slew/shift/FF alike)
+  fail setup/func/SS: -0.001386 ns ... cfg_data[1] to u_cfg_decoder/commit_taken; 1 of 55981 endpoints miss
+  fail hold/func/TT: -0.000692 ns ... cfg_data[26] to u_cfg_decoder/commit_ok; 1 of 55972 endpoints miss
+  fail hold/func/FF: -0.003955 ns ... out_ready to u_out_fifo/select; 1 of 55972 endpoints miss
+  fail hold/shift/SS: -0.011899 ns ... cfg_data[26] to u_cfg_decoder/commit_ok; 3 of 78866 endpoints miss
+  fail hold/shift/TT: -0.008316 ns ... cfg_data[26] to u_cfg_decoder/commit_ok; 2 of 78866 endpoints miss
+  fail hold/shift/FF: -0.008329 ns ... out_ready to u_out_fifo/select; 3 of 78866 endpoints miss
+  fail slew/func/TT: 73.23 ps (at most 60), u_fft_input/fft_tag[14]/CLK; 12 of 22748 pins over (and slew/shift/TT alike)
+  SIGNOFF OPEN ofe_top (not signed off): 25 passed; open: size, slack, clocks, electrical;
+    not applicable: lock, frozen, antenna, rebuilt, faults
+
+.. list-table:: Sign-off, 5% OCV, typical-only SRAM views (estimates)
+   :header-rows: 1
+
+   * - Item
+     - final-6 (top-eco-2)
+     - final-7 (top-eco-3)
+   * - Setup, SS
+     - -2.1 ps, 1 endpoint
+     - -1.4 ps, 1 endpoint
+   * - Hold, functional mode, SS / TT / FF
+     - met / -0.8 / -10.3 ps (7 at FF)
+     - met / -0.7 / -4.0 ps (1 each)
+   * - Hold, shift mode, SS / TT / FF
+     - -10.3 / -6.3 / -11.8 ps
+     - -11.9 / -8.3 / -8.3 ps
+   * - Slew over the limit
+     - 9 pins of one net at FF
+     - the same 9 pins, in both modes
+   * - Clock slew, TT
+     - 73.2 ps on 12 pins
+     - 73.2 ps on 12 pins
+   * - Verdict
+     - SIGNOFF OPEN, 25 passed
+     - SIGNOFF OPEN, 25 passed
+
+Every failing item matched a row of the pending list, which the run read
+at c133d69 with final-6's figures, so the verdict is SIGNOFF OPEN. The rows
+now carry final-7's figures.
+The functional misses left are two port paths: ``cfg_data[26]`` to the
+configuration decoder's ``commit_ok`` at TT and ``out_ready`` to the output
+FIFO's ``select`` at FF. In the shift mode the
+``cfg_data`` path lost 1.6 ps at SS and 2.0 ps at TT against final-6, and
+the ``out_ready`` path gained 3.5 ps at FF. The stage does not time that
+mode, and its clock swaps move the clock arrivals that the port delays
+refer to, so such changes go unseen until sign-off.
 

@@ -360,6 +360,46 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 router violations
      - as final-4 (SLVT 11.3%)
+   * - eco-2 rebuilt
+     - db17377 (sign-off at a311bea)
+     - ofe_antenna
+     - every stage from synthesis to GDS and views in the make signoff run's fresh clone, whole sign-off run: SIGNOFF PASS, 26 checks, the same figures as eco-2 (wire length 73,827 um, power 2.543 mW)
+     - +15.9 (sign-off)
+     - 0
+     - +2.9 (sign-off, every mode and corner)
+     - 0
+     - 0 (sign-off drc passed)
+     - 3,202
+   * - top-eco-3 trial
+     - c133d69 (script copied aside)
+     - ofe_top
+     - ECO stage on route-6 with clock chains through clock gates and shared buffers and the capture-register steps (258 swaps), flow's extraction only, in a scratch variant (runs/ofe_top_eco.rst)
+     - -2.6 (flow)
+     - -2.6 (flow)
+     - +1.9 at SS, +2.0 at TT, -3.2 at FF (flow)
+     - 0
+     - 0 router violations
+     - as final-4 (SLVT 11.3%)
+   * - route-7
+     - a311bea (resumed from db17377)
+     - ofe_top
+     - make signoff in a fresh clone, NUM_CORES=12: placement, clock stage (sinks 721.5 to 820.0 ps, 3,535 balance cells, setup -3.2, hold +1.4, as cts-7), global route and detailed route after seven passes (38,898, 4,988, 3,277, 80, 14, 14, 0) in 1 h 36 min, as route-6
+     - not recorded
+     - not recorded
+     - +1.4 (clock stage)
+     - 0 (global route)
+     - 0 router violations
+     - not recorded
+   * - final-7
+     - c133d69
+     - ofe_top
+     - top-eco-3 on route-7 (the same 258 swaps as the trial), fill, extraction, GDS and the routed report, whole sign-off run in the same make signoff: SIGNOFF OPEN, 25 passed, size, slack, clocks and electrical open on their pending rows (runs/ofe_top_eco.rst)
+     - -2.6 (flow), -1.4 (sign-off)
+     - -2.6 (flow), -1.4 (sign-off)
+     - sign-off: met at SS, -0.7 at TT, -4.0 at FF; shift mode -11.9 / -8.3 / -8.3
+     - 0
+     - 0 router violations; sign-off drc passed
+     - 24,165 (196,156 cells, SLVT 11.3%)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

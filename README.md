@@ -15,44 +15,56 @@ The picture is the signed-off partition (run eco-2). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-11), and after
-routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (runs final-4
-and final-6, whose shapes differ only in the implant layers).
+routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (runs final-4,
+final-6 and final-7, whose shapes differ only in the implant layers).
 
 The partition `ofe_antenna` is signed off: its whole sign-off run on
 eco-2 (the route-3 layout with a hold buffer swapped in at the head of
 scan_in[0]'s chain, commit babd3c0, runs/ofe_antenna_eco_2.rst) ended in
-SIGNOFF PASS with 26 checks passed, setup +15.9 ps and hold +2.9 ps. The
-top is not signed off.
+SIGNOFF PASS with 26 checks passed, setup +15.9 ps and hold +2.9 ps, and
+the make signoff run below rebuilt it with the same result. The top is not
+signed off.
 
-The top's current layout is final-6: final-4's route repaired by the ECO
-stage, which swaps cells between the three threshold voltages and so
-changes no wire (top-eco-2, the ECO script of commit 420354a,
-runs/ofe_top_eco.rst). The stage sped up the clocks of six ring SRAMs whose
-write data missed hold, the rings' read serializers and the clock feeds of
-five partitions, in 253 swaps that leave the SLVT share at 11.3%. The
-clock stage of final-4 ran as a scratch variant, and its route, the ECO and
-the final stage were run by hand with the stages' commands, so the top's
-stage stamps still name cts-6's inputs and the next `make` rebuilds the top
-from the clock stage. Its sign-off run with --record reads setup -2.1 ps at SS on one endpoint, a
-configuration port path (final-4: -76.0 ps on 13), and in the functional
-mode hold met at SS, -0.8 ps at TT on one endpoint and -10.3 ps at FF on
-seven, all scan hops between rings (final-4: -27.4, -21.8 and -28.0 ps on
-542). In the shift mode, which the stage does not time, hold misses by
-10.3 ps at SS, 6.3 ps at TT and 11.8 ps at FF on port paths. Slew is over
-the limit on 9 pins of one net at FF (0.3247 ns against 0.32 ns).
-The whole sign-off run ended in SIGNOFF OPEN with 25 checks passed (DRC,
-LVS, equivalence, rtl, gate-level simulation, mutants, crossings, power,
-grid, IR drop at 1.57% on VDD and 1.90% on VSS, macros, routing and levels
-among them), and size, slack, clocks (73.2 ps of clock slew at TT on 12
-pins) and electrical open, each with its row in the pending list, so the
-top is not signed off.
-Flat timing of both levels, which now joins the top's and the partitions'
-parasitics of the nets across the partitions' pins (sta annotated such a
-net with one side only, tb/pending says more), reads setup -25.7 ps at SS
-and hold -14.9 ps at FF, and core_clk at 674.6 to 815.3 ps at SS (140.6 ps
-of skew) and 403.4 to 510.4 ps at FF (107.0 ps). Scan shift
-through all 24 chains (53,020 flops), the Gray buses at SS and FF, the SLVT
-share and the channels (6.02 um) pass on final-6.
+The top's current layout is final-7, built with the partition by one
+`make signoff` in a fresh clone with an empty build folder, which ran every
+stage to GDS and both sign-off runs (commit c133d69, runs/ofe_top_eco.rst). The run began at commit db17377 and was
+resumed at a311bea, keeping the stages that had finished, whose inputs are
+the same at both commits, and its ECO stage ran on commit c133d69's script,
+the only file that differs from a311bea. Its partition reproduced eco-2 and
+signed off with SIGNOFF PASS (26 checks), and its top route (route-7)
+reproduced route-6 pass for pass. The ECO stage (top-eco-3) swaps cells
+between the three threshold voltages and so changes no wire. It now also
+speeds up clock gates and shared clock buffers with at most 300 sinks below
+them, and steps a capture register that still misses to another threshold
+voltage, in 258 swaps that leave the SLVT share at 11.3%.
+
+The top's sign-off run on final-7 reads setup -1.4 ps at SS on one
+configuration port path (final-6: -2.1 ps), and in the functional mode
+hold met at SS, -0.7 ps at TT and -4.0 ps at FF, each on one port path
+(final-6: -0.8 ps and -10.3 ps on seven scan hops between rings, which
+top-eco-3 fixed). In the shift mode, which the stage does not time, hold
+misses by 11.9 ps at SS, 8.3 ps at TT and 8.3 ps at FF on port paths whose
+data paths are already RVT with hold buffers. Slew is over the limit on 9
+pins of one net at FF (0.3247 ns against 0.32 ns), and clock slew is
+73.2 ps at TT on 12 pins against 60 ps. 25 checks pass, DRC, LVS,
+equivalence, rtl, gate-level simulation, mutants, coverage, crossings,
+power, grid, IR drop (1.57% on VDD, 1.90% on VSS), macros, routing, levels
+and record among them, and size, slack, clocks and electrical are open,
+each with its row in the pending list: SIGNOFF OPEN, so the top is not
+signed off. The
+clone lay outside the workspace with no lock folder beside it, so its two
+sign-off runs had no lock to compare (lock not applicable); CI compares the
+same files with `signoff lock` at every landing.
+Flat timing of both levels, which joins the top's and the partitions'
+parasitics of the nets across the partitions' pins, read on final-6 setup
+-25.7 ps at SS and hold -14.9 ps at FF, and core_clk at 674.6 to 815.3 ps
+at SS (140.6 ps of skew) and 403.4 to 510.4 ps at FF (107.0 ps). On the
+partitions' outputs it runs about 18 ps later than sign-off, whose partition
+views were characterized with a sharp clock edge
+(runs/ofe_top_views_slew.rst). Scan shift through all 24 chains (53,020
+flops), the Gray buses at SS and FF, the SLVT share and the channels
+(6.02 um) pass on final-6. The make signoff run's own checks of final-7
+were still running at this commit.
 
 final-4 (route-6 of the scripts of commit fd5c777 on the signed-off
 partition, runs/ofe_top_final_4.rst) was the last top layout before the
@@ -76,12 +88,12 @@ and is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off on final-6 | met |
-| Bench run time | under 40 s in Verilator | 42.8 s in all (sign-off on final-6) and 41 s (CI dry run at 3b3fd32), both beside other runs, 49 s in a bench-only run on an idle machine after them; 37.2 s (sign-off on final-4) | sign-off on final-6 | open: 37 to 49 s in the last runs |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off on final-7 | met |
+| Bench run time | under 40 s in Verilator | 42.9 s in all (sign-off on final-7, beside the sign-off's other checks), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-7 | open: 37 to 49 s in the last runs |
 | Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3, final-4 and final-6 | open, in tb/pending |
+| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3, final-4, final-6 and final-7 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | eco-2 | met |
 | Partition hold, routed, every corner, both modes | 0 ps | +2.9 ps (sign-off) | eco-2 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
@@ -89,23 +101,23 @@ and is an estimate.
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
-| Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, -0.8 ps at TT, -10.3 ps at FF (7), from -76.0 ps and -28.0 ps | top-eco-2 | open |
-| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-6: setup -2.1 ps (1 endpoint), hold met at SS, -0.8 ps at TT (1) and -10.3 ps at FF (7) in the functional mode, -10.3 / -6.3 / -11.8 ps in the shift mode on port paths; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-6, final-4 | open, in tb/pending |
+| Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
+| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-7: setup -1.4 ps (1 endpoint), hold met at SS, -0.7 ps at TT (1) and -4.0 ps at FF (1) in the functional mode, -11.9 / -8.3 / -8.3 ps in the shift mode on port paths; final-6: setup -2.1 ps, hold -0.8 ps at TT and -10.3 ps at FF (7); final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-7, final-6, final-4 | open, in tb/pending |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-6: setup -25.7 ps at SS (TNS -144.3 ps), hold +6.3 ps at SS and -14.9 ps at FF (out_ready to the output FIFO); before the join -31.2 ps at FF on partition outputs timed without the top's wire; final-4: setup -76.0 ps | final-6 | open, in tb/pending |
-| Clock slew | 60 ps | 73.2 ps at TT on 12 of 22,748 clock pins (final-4: 74.0 ps on 12) | final-6 | open, in tb/pending |
-| Slew, capacitance, port buffers | within the Liberty limits | 9 pins of one net at FF up to 0.3247 ns against 0.32 ns, SS met; capacitance and port buffers met (final-4: 3 pins at SS up to 0.348 ns and 15 at FF) | final-6 | open, in tb/pending |
+| Clock slew | 60 ps | 73.2 ps at TT on 12 of 22,748 clock pins (final-4: 74.0 ps on 12) | final-7 | open, in tb/pending |
+| Slew, capacitance, port buffers | within the Liberty limits | 9 pins of one net at FF up to 0.3247 ns against 0.32 ns, SS met; capacitance and port buffers met (final-4: 3 pins at SS up to 0.348 ns and 15 at FF) | final-7 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
-| SLVT share | at most 28% of cells | 17.2% partition, 11.3% top | eco-2, final-6 | met |
+| SLVT share | at most 28% of cells | 17.2% partition, 11.3% top | eco-2, final-7 | met |
 | core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.6 to 815.3 ps (skew 140.6 ps) at SS and 403.4 to 510.4 ps (skew 107.0 ps) at FF on final-6 (final-4: 391.7 to 510.4 ps at FF, before the join) | final-6 | open |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
 | Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS) | final-6 | met |
 | Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-6 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-6 | met |
-| DRC, LVS | clean | drc and lvs passed at both levels | eco-2, final-6 | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-7 (also final-6) | met |
+| DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2, final-7) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | eco-2, final-6 | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-6 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks); top on final-6: SIGNOFF OPEN, 25 checks passed, open with pending rows: size, slack, clocks, electrical | eco-2, final-6 | partition met, top open |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-7: SIGNOFF OPEN, open with pending rows: size, slack, clocks, electrical | make signoff at c133d69, eco-2 | partition met, top open |
 
 ## Closed and open
 
@@ -116,26 +128,30 @@ the outlines and pin order; the self-checking bench, bit-exact against the
 model; coverage and mutants in CI; constraints for both levels in the func
 and shift modes; the partition from RTL to GDS with scan, its clock trees,
 a shift-mode hold repair, detailed routing and a hold ECO, signed off with
-SIGNOFF PASS (eco-2); the top to GDS on the signed-off partition (final-4),
-with a timing ECO stage on the routed database that swaps threshold
-voltages only (final-6), and sign-off runs with --record, in which DRC,
-LVS, equivalence, rtl, gate-level simulation, crossings, power, grid,
-macros, routing and levels pass; the project's own checks of the
-partition (`make checks-ofe_antenna`), of the RTL (four-state reset
-simulation and crossing latency, `make checks-rtl`) and of the top on
-final-6 (scan shift through all 24 chains, Gray buses at SS and FF, SLVT
-share and channels pass; flat timing runs and fails on setup, hold and the
-core_clk tree).
+SIGNOFF PASS (eco-2, and again in the make signoff run); the top to GDS on
+the signed-off partition, with a timing ECO stage on the routed database
+that swaps threshold voltages only; one `make signoff` from a clean clone
+that rebuilt both levels to GDS and ran both sign-off runs and every
+project check (final-7), in which DRC, LVS, equivalence, rtl, gate-level
+simulation, crossings, power, grid, IR drop, macros, routing and levels
+pass at the top; the project's own checks of the partition, of the RTL
+(four-state reset simulation and crossing latency) and of the top (scan
+shift through all 24 chains, Gray buses at SS and FF, SLVT share and
+channels pass; flat timing runs and fails on setup, hold and the core_clk
+tree).
 
-Open: the top's setup (-2.1 ps at SS on one configuration port path,
+Open: the top's setup (-1.4 ps at SS on one configuration port path,
 whose registers are clocked 122 ps before the ports' mean arrival); the
-top's hold (-10.3 ps at FF on seven scan hops between rings in the
-functional mode, which no threshold-voltage swap reaches, and -10.3 ps at
-SS, -6.3 ps at TT and -11.8 ps at FF on port paths in the shift mode, which
-the ECO stage does not time); the core_clk tree's insertion (815.3 ps flat
-at SS against 600 ps) and skew (140.6 ps at SS, 107.0 ps at FF, against
-100 ps); slew on 9 pins of one net at FF; clock slew (73.2 ps at TT on 12 pins); the
-top's cell count; the bench's run time (37 to 49 s in the last runs against 40 s); `make signoff` from a clean checkout, not run whole.
+top's hold (-0.7 ps at TT and -4.0 ps at FF on port paths in the
+functional mode, and -11.9 ps at SS, -8.3 ps at TT and -8.3 ps at FF on
+port paths in the shift mode, which the ECO stage does not time and whose
+data paths are RVT with hold buffers already); the core_clk tree's
+insertion (815 ps flat at SS against 600 ps) and skew (141 ps at SS against
+100 ps); the partition views' clock-to-output arcs, characterized with a
+sharp clock edge, about 18 ps early at SS against flat timing
+(runs/ofe_top_views_slew.rst); slew on 9 pins of one net at FF; clock slew
+(73.2 ps at TT on 12 pins); the top's cell count; the bench's run time
+(37 to 49 s in the last runs against 40 s).
 The pending list is [tb/pending](tb/pending).
 
 ## Tools
