@@ -183,29 +183,40 @@ top_timing = mkdir -p $(call flat_spef,$(1)) && \
   TIMING_BLOCK_SPEF=$(call flat_spef,$(1))/block.spef \
   sta -no_init -exit $(PROJECT)/scripts/$(2)
 
+# Each checks target runs every one of its checks, also after one has
+# failed, and fails at the end with the names of those that failed
+check_step = echo "-- $(1)"; ( $(2) ) || failed="$$failed $(1)";
+check_verdict = if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; echo "$(1): every check passed"
+
 # Four-state reset simulation and crossing latency, on the RTL
 checks-rtl:
-	$(PYTHON) $(PROJECT)/scripts/xcheck_sim.py --work $(checks)/xcheck
-	bash $(PROJECT)/scripts/crossing_latency.sh
+	@failed=""; \
+	$(call check_step,xcheck,$(PYTHON) $(PROJECT)/scripts/xcheck_sim.py --work $(checks)/xcheck) \
+	$(call check_step,crossing_latency,bash $(PROJECT)/scripts/crossing_latency.sh) \
+	$(call check_verdict,$@)
 
 # Scan shift, Gray buses, clock trees, Vt share and utilization
 checks-ofe_antenna:
-	$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_antenna $(antenna_final).odb
-	$(call antenna_timing,slow,gray_report.tcl)
-	$(call antenna_timing,fast,gray_report.tcl)
-	$(call antenna_timing,slow,clock_report.tcl)
-	$(call antenna_timing,fast,clock_report.tcl)
-	$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_antenna $(antenna_final).odb
+	@failed=""; \
+	$(call check_step,scan_shift,$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_antenna $(antenna_final).odb) \
+	$(call check_step,gray_slow,$(call antenna_timing,slow,gray_report.tcl)) \
+	$(call check_step,gray_fast,$(call antenna_timing,fast,gray_report.tcl)) \
+	$(call check_step,clocks_slow,$(call antenna_timing,slow,clock_report.tcl)) \
+	$(call check_step,clocks_fast,$(call antenna_timing,fast,clock_report.tcl)) \
+	$(call check_step,physical,$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_antenna $(antenna_final).odb) \
+	$(call check_verdict,$@)
 
 # Scan shift through the partitions, flat timing with the Gray buses and
 # clock trees of both levels, Vt share and channels
 checks-ofe_top:
-	$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_top --block ofe_antenna=$(antenna_final).odb $(top_final).odb
-	$(call top_timing,slow,flat_timing.tcl)
-	$(call top_timing,fast,flat_timing.tcl)
-	$(call top_timing,slow,gray_report.tcl)
-	$(call top_timing,fast,gray_report.tcl)
-	$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_top $(top_final).odb
+	@failed=""; \
+	$(call check_step,scan_shift,$(PYTHON) $(PROJECT)/scripts/scan_shift_sim.py --work $(checks)/scan_top --block ofe_antenna=$(antenna_final).odb $(top_final).odb) \
+	$(call check_step,flat_timing_slow,$(call top_timing,slow,flat_timing.tcl)) \
+	$(call check_step,flat_timing_fast,$(call top_timing,fast,flat_timing.tcl)) \
+	$(call check_step,gray_slow,$(call top_timing,slow,gray_report.tcl)) \
+	$(call check_step,gray_fast,$(call top_timing,fast,gray_report.tcl)) \
+	$(call check_step,physical,$(PYTHON) $(PROJECT)/scripts/check_physical.py ofe_top $(top_final).odb) \
+	$(call check_verdict,$@)
 
 # Back end of both levels
 include $(PROJECT)/flow/backend.mk
