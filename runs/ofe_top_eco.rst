@@ -321,3 +321,15 @@ the ``out_ready`` path gained 3.5 ps at FF. The stage does not time that
 mode, and its clock swaps move the clock arrivals that the port delays
 refer to, so such changes go unseen until sign-off.
 
+
+The run's own checks of final-7 passed the scan shift through all 24
+chains (53,020 flops) and failed flat timing at SS (setup -25.4 ps on 16
+endpoints, core_clk 674.6 to 815.3 ps), at which point the checks target
+stopped, so ``make signoff`` ended with ``signoff: failed:
+checks-ofe_top``. The target's remaining commands were then run by hand on
+the same build: flat timing at FF (hold -12.9 ps on 6 endpoints, core_clk
+403.4 to 510.4 ps), the Gray buses at SS and FF (pass, 46.2 ps of skew and
+250.2 ps of delay at most) and the physical check (pass, SLVT 11.4%,
+channels 6.02 um). The fast-corner Gray report was given a parasitics
+folder of its own, so as not to rewrite the files that the flat run was
+reading. The checks targets now run every check and fail at the end.

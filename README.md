@@ -27,7 +27,8 @@ signed off.
 
 The top's current layout is final-7, built with the partition by one
 `make signoff` in a fresh clone with an empty build folder, which ran every
-stage to GDS and both sign-off runs (commit c133d69, runs/ofe_top_eco.rst). The run began at commit db17377 and was
+stage to GDS, both sign-off runs and the project's checks (commit c133d69,
+runs/ofe_top_eco.rst). The run began at commit db17377 and was
 resumed at a311bea, keeping the stages that had finished, whose inputs are
 the same at both commits, and its ECO stage ran on commit c133d69's script,
 the only file that differs from a311bea. Its partition reproduced eco-2 and
@@ -55,16 +56,19 @@ signed off. The
 clone lay outside the workspace with no lock folder beside it, so its two
 sign-off runs had no lock to compare (lock not applicable); CI compares the
 same files with `signoff lock` at every landing.
-Flat timing of both levels, which joins the top's and the partitions'
-parasitics of the nets across the partitions' pins, read on final-6 setup
--25.7 ps at SS and hold -14.9 ps at FF, and core_clk at 674.6 to 815.3 ps
+The same run's own checks of final-7: scan shift through all 24 chains
+(53,020 flops), the Gray buses at SS and FF (46.2 ps of skew and 250.2 ps
+of delay at most at SS), the SLVT share (11.4%) and the channels (6.02 um)
+pass. Flat timing of both levels, which joins the top's and the partitions'
+parasitics of the nets across the partitions' pins, fails with setup
+-25.4 ps at SS and hold -12.9 ps at FF, and core_clk at 674.6 to 815.3 ps
 at SS (140.6 ps of skew) and 403.4 to 510.4 ps at FF (107.0 ps). On the
 partitions' outputs it runs about 18 ps later than sign-off, whose partition
 views were characterized with a sharp clock edge
-(runs/ofe_top_views_slew.rst). Scan shift through all 24 chains (53,020
-flops), the Gray buses at SS and FF, the SLVT share and the channels
-(6.02 um) pass on final-6. The make signoff run's own checks of final-7
-were still running at this commit.
+(runs/ofe_top_views_slew.rst). The checks target stopped at the first
+failing check in that run, so the fast corner of flat timing, the Gray
+buses and the physical check were run by hand with the target's commands
+on the same build; the target now runs every check and fails at the end.
 
 final-4 (route-6 of the scripts of commit fd5c777 on the signed-off
 partition, runs/ofe_top_final_4.rst) was the last top layout before the
@@ -103,20 +107,20 @@ and is an estimate.
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-7: setup -1.4 ps (1 endpoint), hold met at SS, -0.7 ps at TT (1) and -4.0 ps at FF (1) in the functional mode, -11.9 / -8.3 / -8.3 ps in the shift mode on port paths; final-6: setup -2.1 ps, hold -0.8 ps at TT and -10.3 ps at FF (7); final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-7, final-6, final-4 | open, in tb/pending |
-| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-6: setup -25.7 ps at SS (TNS -144.3 ps), hold +6.3 ps at SS and -14.9 ps at FF (out_ready to the output FIFO); before the join -31.2 ps at FF on partition outputs timed without the top's wire; final-4: setup -76.0 ps | final-6 | open, in tb/pending |
+| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-7: setup -25.4 ps at SS (TNS -141.7 ps), hold +5.1 ps at SS and -12.9 ps at FF (6 endpoints); partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst); final-6: setup -25.7 ps, hold -14.9 ps at FF | final-7 | open, in tb/pending |
 | Clock slew | 60 ps | 73.2 ps at TT on 12 of 22,748 clock pins (final-4: 74.0 ps on 12) | final-7 | open, in tb/pending |
 | Slew, capacitance, port buffers | within the Liberty limits | 9 pins of one net at FF up to 0.3247 ns against 0.32 ns, SS met; capacitance and port buffers met (final-4: 3 pins at SS up to 0.348 ns and 15 at FF) | final-7 | open, in tb/pending |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
-| SLVT share | at most 28% of cells | 17.2% partition, 11.3% top | eco-2, final-7 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.6 to 815.3 ps (skew 140.6 ps) at SS and 403.4 to 510.4 ps (skew 107.0 ps) at FF on final-6 (final-4: 391.7 to 510.4 ps at FF, before the join) | final-6 | open |
+| SLVT share | at most 28% of cells | 17.2% partition, 11.4% top (own check; 11.3% in the ECO stage's count) | eco-2, final-7 | met |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.6 to 815.3 ps (skew 140.6 ps) at SS and 403.4 to 510.4 ps (skew 107.0 ps) at FF | final-7 (as final-6) | open, in tb/pending |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
-| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS) | final-6 | met |
-| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-6 | met |
+| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-7 | met |
+| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-7 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
 | Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-7 (also final-6) | met |
 | DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2, final-7) | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | eco-2, final-6 | met |
-| Channels between partitions | at most 10 um | 6.02 um | final-6 | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2, final-7) | met |
+| Channels between partitions | at most 10 um | 6.02 um | final-7 | met |
 | Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-7: SIGNOFF OPEN, open with pending rows: size, slack, clocks, electrical | make signoff at c133d69, eco-2 | partition met, top open |
 
 ## Closed and open
@@ -131,10 +135,11 @@ a shift-mode hold repair, detailed routing and a hold ECO, signed off with
 SIGNOFF PASS (eco-2, and again in the make signoff run); the top to GDS on
 the signed-off partition, with a timing ECO stage on the routed database
 that swaps threshold voltages only; one `make signoff` from a clean clone
-that rebuilt both levels to GDS and ran both sign-off runs and every
-project check (final-7), in which DRC, LVS, equivalence, rtl, gate-level
-simulation, crossings, power, grid, IR drop, macros, routing and levels
-pass at the top; the project's own checks of the partition, of the RTL
+that rebuilt both levels to GDS and ran both sign-off runs and the
+project's checks (final-7; three of the top's checks by hand after the
+target stopped at its first failure), in which DRC, LVS, equivalence, rtl,
+gate-level simulation, crossings, power, grid, IR drop, macros, routing and
+levels pass at the top; the project's own checks of the partition, of the RTL
 (four-state reset simulation and crossing latency) and of the top (scan
 shift through all 24 chains, Gray buses at SS and FF, SLVT share and
 channels pass; flat timing runs and fails on setup, hold and the core_clk
@@ -149,7 +154,8 @@ data paths are RVT with hold buffers already); the core_clk tree's
 insertion (815 ps flat at SS against 600 ps) and skew (141 ps at SS against
 100 ps); the partition views' clock-to-output arcs, characterized with a
 sharp clock edge, about 18 ps early at SS against flat timing
-(runs/ofe_top_views_slew.rst); slew on 9 pins of one net at FF; clock slew
+(runs/ofe_top_views_slew.rst), and flat timing's setup (-25.4 ps at SS)
+and hold (-12.9 ps at FF); slew on 9 pins of one net at FF; clock slew
 (73.2 ps at TT on 12 pins); the top's cell count; the bench's run time
 (37 to 49 s in the last runs against 40 s).
 The pending list is [tb/pending](tb/pending).
