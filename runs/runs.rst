@@ -361,7 +361,7 @@ typical-only views, so every top-level figure is an estimate.
      - 0 router violations
      - as final-4 (SLVT 11.3%)
    * - eco-2 rebuilt
-     - db17377 (sign-off at a311bea)
+     - db17377 (sign-off in the run at c133d69)
      - ofe_antenna
      - every stage from synthesis to GDS and views in the make signoff run's fresh clone, whole sign-off run: SIGNOFF PASS, 26 checks, the same figures as eco-2 (wire length 73,827 um, power 2.543 mW)
      - +15.9 (sign-off)
