@@ -1,0 +1,457 @@
+# Top ECO, insertion: driver clones on the nets whose far pins break the
+# slew limits, input buffers moved to their ports where the port's wire
+# spends a setup path, and delay cells on the short branches of paths short
+# of hold in either mode, placed among the routed cells and routed
+# incrementally
+#
+# The swaps (top_eco.tcl) cannot shorten a wire or lengthen a path of RVT
+# cells with hold buffers. After them, on route-7, port paths of the
+# configuration decoder and the output FIFO missed hold by up to 12 ps in
+# shift mode and 4 ps in the functional mode, the decoder's setup by 1.4 ps
+# on a port whose buffer sat 61 um from it, and three clock leaf nets and
+# one data net broke the slew limits at their far pins.
+set ::clock_tree_built 1
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set ::env(CORNERS) "slow fast typ"
+set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
+load_design 5_route.odb $::env(ECO_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+source [file join [file dirname $::env(CONSTRAINTS_SDC)] $::env(DESIGN_NAME).electrical.tcl]
+set_propagated_clock [all_clocks]
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+# Global routing follows every netlist change from here on
+remove_fillers
+global_route -start_incremental
+set ::new_cells {}
+set ::touched [dict create]
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set block [ord::get_db_block]
+set log_file $::env(REPORTS_DIR)/5_4_eco_inserts.rpt
+set ::insert_log [open $log_file w]
+puts $::insert_log "# cell master at reason"
+
+# Wire capacitance of a new net before it is routed, from its pins' span
+# (0.2 fF/um, about the extracted figure of the top's M2 to M5 wires)
+proc estimate_load { net } {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
+  set_load [expr { 0.2 * $span }] $net
+}
+
+proc worst_slack_all { kind } {
+  set worst 1e9
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+proc report_hold { title } {
+  puts "ECO insert: $title"
+  foreach corner $::env(CORNERS) {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+    set setup 1e9
+    foreach path [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+      set setup [expr { min($setup, [get_property $path slack]) }]
+    }
+    puts [format "ECO insert:   %-4s setup %7.1f ps, hold %7.1f ps" $corner $setup $worst]
+  }
+}
+report_hold "after the swaps"
+
+# Slew: clone the driver of each net whose far pins break the limit (clock
+# pins 60 ps, other pins 320 ps, each with a tenth to spare), and move the
+# far pins to the clone, placed at their centre. The clone has the driver's
+# cell and input, and the long wire now ends on its one input, so the far
+# pins arrive later by about the clone's delay.
+#
+# Until it is routed, the clone's input has no wire in the extracted
+# parasitics and would switch at the driver's input. Its cell delay is
+# scaled in this session (an instance derate) so that the far pins arrive
+# as the old wire's delay plus the clone's own, and every later decision
+# sees that. Sign-off times the routed clone.
+set clock_slew_target 54.0
+set data_slew_target 300.0
+set clone_count 0
+set nets [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+  set slew [get_property $pin slew_max]
+  set target [expr { [get_property $pin is_clock] ? $clock_slew_target : $data_slew_target }]
+  if { $slew > $target } {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] [list $net $target]
+  }
+}
+dict for {net_name entry} $nets {
+  lassign $entry net target
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if { [llength $driver] != 1 } {
+    puts "ECO insert: $net_name has no single driver, left as it is"
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  set master [get_property $driver_cell ref_name]
+  set inputs [get_pins -of_objects $driver_cell -filter "direction==input"]
+  if { [llength $inputs] != 1 || ![regexp {^BUF} $master] } {
+    puts "ECO insert: $net_name is driven by $master, not a buffer, left as it is"
+    continue
+  }
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set slews {}
+  foreach load $loads {
+    lappend slews [get_property $load slew_max]
+  }
+  set low [tcl::mathfunc::min {*}$slews]
+  set high [tcl::mathfunc::max {*}$slews]
+  set far {}
+  set x 0
+  set y 0
+  foreach load $loads slew $slews {
+    if { $slew > ($low + $high) / 2.0 } {
+      lappend far $load
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+      set x [expr { $x + $lx }]
+      set y [expr { $y + $ly }]
+    }
+  }
+  if { [llength $far] == 0 || [llength $far] == [llength $loads] } {
+    puts "ECO insert: $net_name has no far group of pins ([llength $loads] loads), left as it is"
+    continue
+  }
+  set x [expr { $x / [llength $far] / 1000.0 }]
+  set y [expr { $y / [llength $far] / 1000.0 }]
+  # The old wire's delay from the driver's output to the far pins, and the
+  # worst setup and hold slack at the far pins and around their registers
+  set driver_arrival [get_property $driver arrival_max_rise]
+  set wire_delay 0.0
+  foreach load $far {
+    set wire_delay [expr { $wire_delay + [get_property $load arrival_max_rise] - $driver_arrival }]
+  }
+  set wire_delay [expr { $wire_delay / [llength $far] }]
+  set before_setup [worst_slack_all max]
+  set input_net [get_nets -of_objects $inputs]
+  set name [string map {/ _ [ _ ] _ . _ $ _} [get_full_name $driver_cell]]_clone
+  set new_net ${name}_net
+  make_instance $name $master
+  lappend ::new_cells [$block findInst $name]
+  dict set ::touched [sta::sta_to_db_net $net] 1
+  dict set ::touched [sta::sta_to_db_net $input_net] 1
+  # The network's make_net does not create the net here, odb does
+  odb::dbNet_create $block $new_net
+  connect_pin $input_net [get_pins $name/A]
+  connect_pin $new_net [get_pins $name/Y]
+  foreach load $far {
+    disconnect_pin $net $load
+    connect_pin $new_net $load
+  }
+  set inst [$block findInst $name]
+  $inst setLocation [expr { round($x * 1000) }] [expr { round($y * 1000) }]
+  $inst setPlacementStatus PLACED
+  if { [[sta::sta_to_db_net $net] getSigType] == "CLOCK" } {
+    [$block findNet $new_net] setSigType CLOCK
+  }
+  dict set ::touched [$block findNet $new_net] 1
+  estimate_load [get_nets $new_net]
+  set clone_pin [get_pins $name/Y]
+  set clone_delay [expr { [get_property $clone_pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+  set scale [expr { 1.0 + max(0.0, $wire_delay) / max(1.0, $clone_delay) }]
+  set_timing_derate -early -cell_delay [expr { 0.95 * $scale }] [get_cells $name]
+  set_timing_derate -late -cell_delay [expr { 1.05 * $scale }] [get_cells $name]
+  set after_setup [worst_slack_all max]
+  puts [format "ECO insert: clone %s: old wire %.1f ps, clone %.1f ps, scale %.2f, worst setup %.1f -> %.1f ps" \
+          $name $wire_delay $clone_delay $scale $before_setup $after_setup]
+  puts $::insert_log [format "%s %s %.2f,%.2f slew %.1f ps at %d far pins of %s" \
+    $name $master $x $y $high [llength $far] $net_name]
+  incr clone_count
+}
+puts "ECO insert: $clone_count driver clones"
+report_hold "after the clones"
+
+# Setup: where an endpoint under the margin is reached from an input port
+# whose buffer the placer put far from the port, the port's wire, driven by
+# the port's weak driver, is a large part of the path (cfg_data[1] to the
+# configuration decoder: 61 um, 15.5 fF and 40 ps at SS on route-7). The
+# buffer moves next to its port, where it drives that wire itself. Every
+# path from the port gets faster, its shortest ones as well, which this
+# session, with the old wires' parasitics, does not see: a move is made
+# only where the port's paths have 30 ps of hold slack at every corner, which
+# covers the gain (about 25 ps at SS for 61 um) and the shift mode's 12 ps
+# less on port paths, and sign-off times the routed result.
+set move_distance 20.0
+set move_hold 30.0
+set moved [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $setup_margin] {
+  set start [get_property $path startpoint]
+  if { ![get_property $start is_port] } {
+    continue
+  }
+  set port_name [get_full_name $start]
+  set loads [get_pins -of_objects [get_nets $port_name] -filter "direction==input"]
+  if { [llength $loads] != 1 || [dict exists $moved $port_name] } {
+    continue
+  }
+  set buffer [get_cells -of_objects $loads]
+  if { ![regexp {^BUF} [get_property $buffer ref_name]] } {
+    continue
+  }
+  set hold 1e9
+  foreach corner $::env(CORNERS) {
+    foreach hold_path [find_timing_paths -from $start -path_delay min -scenes $corner] {
+      set hold [expr { min($hold, [get_property $hold_path slack]) }]
+    }
+  }
+  set bterm [$block findBTerm $port_name]
+  set box [$bterm getBBox]
+  set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set inst [sta::sta_to_db_inst $buffer]
+  lassign [$inst getLocation] x y
+  set distance [expr { (abs($x - $port_x) + abs($y - $port_y)) / 1000.0 }]
+  if { $distance < $move_distance || $hold < $move_hold } {
+    puts [format "ECO insert: %s buffer %.1f um from its port, hold %.1f ps, left" $port_name $distance $hold]
+    continue
+  }
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr { min(max($port_x, [$core xMin]), [$core xMax] - $width) }]
+  set new_y [expr { min(max($port_y, [$core yMin]), [$core yMax] - $height) }]
+  $inst setLocation $new_x $new_y
+  dict set moved $port_name 1
+  lappend ::new_cells $inst
+  foreach pin [get_pins -of_objects $buffer] {
+    set net [get_nets -of_objects $pin]
+    if { $net != "" } {
+      dict set ::touched [sta::sta_to_db_net $net] 1
+    }
+  }
+  puts $::insert_log [format "%s %s moved %.1f um to %.2f,%.2f next to its port %s for setup at %s (%.1f ps), the port's hold %.1f ps" \
+    [get_full_name $buffer] [get_property $buffer ref_name] $distance [expr { $new_x / 1000.0 }] [expr { $new_y / 1000.0 }] \
+    $port_name [get_full_name [get_property $path endpoint]] [get_property $path slack] $hold]
+}
+puts "ECO insert: [dict size $moved] input buffers moved to their ports"
+
+# Hold: the shift-mode list from top_eco_shift.tcl. A port path's slack in
+# shift mode moves with its slack here, so each listed endpoint gets a
+# target here that brings its shift-mode slack to the margin.
+set shift [dict create]
+set list [open $::env(REPORTS_DIR)/5_4_eco_shift_hold.rpt]
+foreach line [split [read $list] "\n"] {
+  if { [regexp {^(\S+) (slow|fast|typ) (-?[0-9.]+)$} $line -> endpoint corner slack] } {
+    dict set shift $endpoint $corner $slack
+  } elseif { $line != "" && ![string match "#*" $line] } {
+    utl::error FLW 912 "ECO insert: unparsed line in the shift-mode hold list: $line"
+  }
+}
+close $list
+
+proc hold_slack { endpoint corner } {
+  set slack 1e9
+  foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $corner] {
+    set slack [get_property $path slack]
+  }
+  return $slack
+}
+
+# Endpoints under the margin here, and the shift-mode ones, with the slack
+# that each needs here at each corner
+set targets [dict create]
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $hold_margin] {
+    set endpoint [get_property $path endpoint]
+    if { ![get_property $endpoint is_port] } {
+      dict set targets [get_full_name $endpoint] $corner $hold_margin
+    }
+  }
+}
+dict for {endpoint corners} $shift {
+  dict for {corner slack} $corners {
+    set here [hold_slack $endpoint $corner]
+    set need [expr { $here + $hold_margin - $slack }]
+    if { ![dict exists $targets $endpoint $corner] || [dict get $targets $endpoint $corner] < $need } {
+      dict set targets $endpoint $corner $need
+    }
+  }
+}
+
+proc deficit { endpoint } {
+  set worst 0
+  set worst_corner ""
+  dict for {corner need} [dict get $::targets $endpoint] {
+    set short [expr { $need - [hold_slack $endpoint $corner] }]
+    if { $short > $worst } {
+      set worst $short
+      set worst_corner $corner
+    }
+  }
+  return [list $worst $worst_corner]
+}
+
+# Insert a delay cell at the data input on the endpoint's shortest path
+# whose paths have the most setup slack, one at a time. The cell is tried
+# as RVT, LVT and SLVT in turn, slowest first, and kept in the first that
+# leaves the setup of every path through it within the margin and gains
+# hold at the endpoint; a pin has to have the margin and the SLVT cell's
+# delay at SS (12 ps is taken) in setup slack to be tried.
+
+set hold_steps {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set cell_cost 12.0
+set hold_count 0
+set refused [dict create]
+for { set round 0 } { $round < 6 } { incr round } {
+  set inserted 0
+  foreach endpoint [dict keys $targets] {
+    lassign [deficit $endpoint] short corner
+    if { $short <= 0 } {
+      continue
+    }
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $corner] 0]
+    set best ""
+    set best_slack [expr { $cell_cost + $setup_margin }]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] != "input"
+           || ([dict exists $refused [get_full_name $pin]] && [dict get $refused [get_full_name $pin]]) } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { ![regexp {_ASAP7_75t_} [get_property $cell ref_name]] } {
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if { $slack > $best_slack } {
+        set best $pin
+        set best_slack $slack
+      }
+    }
+    if { $best == "" } {
+      puts [format "ECO insert: %s short by %.1f ps at %s, no pin on its path with %.0f ps of setup slack" \
+              $endpoint $short $corner [expr { $cell_cost + $setup_margin }]]
+      dict unset targets $endpoint
+      continue
+    }
+    set pin_name [get_full_name $best]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $best]] getLocation] x y
+    set before [hold_slack $endpoint $corner]
+    insert_buffer -buffer_cell [lindex $hold_steps 0] -load_pins [list $best] \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $best] -filter "direction==output"]]
+    set buffer_name [get_full_name $buffer]
+    set buffer_input [get_nets -of_objects [get_pins $buffer_name/A]]
+    set buffer_output [get_nets -of_objects [get_pins $buffer_name/Y]]
+    set after [hold_slack $endpoint $corner]
+    set setup [get_property [get_pins $buffer_name/A] slack_max]
+    foreach step [lrange $hold_steps 1 end] {
+      if { $setup >= $setup_margin } {
+        break
+      }
+      replace_cell $buffer $step
+      set after [hold_slack $endpoint $corner]
+      set setup [get_property [get_pins $buffer_name/A] slack_max]
+    }
+    set hold_cell [get_property $buffer ref_name]
+    puts $::insert_log [format "%s %s %.2f,%.2f hold at %s, %s %.1f -> %.1f ps at %s, setup through it %.1f ps" \
+      [get_full_name $buffer] $hold_cell [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $pin_name \
+      $endpoint $before $after $corner $setup]
+    if { $after < $before + 0.5 || $setup < $setup_margin } {
+      # Take the cell out again and reconnect the pin
+      disconnect_pin $buffer_output $best
+      disconnect_pin $buffer_input [get_pins $buffer_name/A]
+      disconnect_pin $buffer_output [get_pins $buffer_name/Y]
+      connect_pin $buffer_input $best
+      delete_instance $buffer
+      delete_net $buffer_output
+      dict set refused $pin_name 1
+      dict set ::touched [sta::sta_to_db_net $buffer_input] 1
+      puts $::insert_log "$buffer_name removed again"
+      puts "ECO insert: $pin_name did not serve (hold $before -> $after, setup $setup), no cell there"
+      continue
+    }
+    estimate_load $buffer_output
+    lappend ::new_cells [sta::sta_to_db_inst $buffer]
+    dict set ::touched [sta::sta_to_db_net $buffer_input] 1
+    dict set ::touched [sta::sta_to_db_net $buffer_output] 1
+    incr hold_count
+    incr inserted
+  }
+  if { $inserted == 0 } {
+    break
+  }
+}
+puts "ECO insert: $hold_count hold cells"
+dict for {endpoint corners} $targets {
+  lassign [deficit $endpoint] short corner
+  if { $short > 0 } {
+    puts [format "ECO insert: %s still %.1f ps short of its target at %s" $endpoint $short $corner]
+  }
+}
+report_hold "after the hold cells"
+close $::insert_log
+
+# Legalize the new cells among the others, which stay where they are
+set locked {}
+set new_names [dict create]
+foreach inst $::new_cells {
+  dict set new_names $inst 1
+}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new_names $inst] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $::new_cells {
+  lassign [$inst getLocation] x y
+  puts [format "ECO insert: %s placed at %.3f %.3f" [$inst getName] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+check_placement -verbose
+global_connect
+
+# Route the changed nets: global routing has followed the changes, and the
+# detailed router routes every net without wires
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set destroyed 0
+dict for {net _} $::touched {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO insert: [llength $::new_cells] new cells, $destroyed nets unrouted for the detailed router"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1
+if { ![design_is_routed] } {
+  utl::error FLW 913 "ECO insert: nets are left unrouted"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/5_4_eco_insert.odb
+file rename -force $::env(RESULTS_DIR)/5_4_eco_insert.odb $::env(RESULTS_DIR)/5_route.odb
