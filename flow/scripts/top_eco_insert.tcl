@@ -199,13 +199,19 @@ report_hold "after the clones"
 set move_distance 20.0
 set move_hold 30.0
 set moved [dict create]
+# Read the paths before any other search, which frees them
+set setup_ends {}
 foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $setup_margin] {
   set start [get_property $path startpoint]
-  if { ![get_property $start is_port] } {
-    continue
+  if { [get_property $start is_port] } {
+    lappend setup_ends [list [get_full_name $start] [get_full_name [get_property $path endpoint]] \
+                          [get_property $path slack]]
   }
-  set port_name [get_full_name $start]
+}
+foreach setup_end $setup_ends {
+  lassign $setup_end port_name end_name end_slack
+  set start [get_ports $port_name]
   set loads [get_pins -of_objects [get_nets $port_name] -filter "direction==input"]
   if { [llength $loads] != 1 || [dict exists $moved $port_name] } {
     continue
@@ -221,6 +227,10 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
     }
   }
   set bterm [$block findBTerm $port_name]
+  if { $bterm == "NULL" } {
+    puts "ECO insert: port $port_name not found in the database, its buffer is left"
+    continue
+  }
   set box [$bterm getBBox]
   set port_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set port_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -247,7 +257,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
   }
   puts $::insert_log [format "%s %s moved %.1f um to %.2f,%.2f next to its port %s for setup at %s (%.1f ps), the port's hold %.1f ps" \
     [get_full_name $buffer] [get_property $buffer ref_name] $distance [expr { $new_x / 1000.0 }] [expr { $new_y / 1000.0 }] \
-    $port_name [get_full_name [get_property $path endpoint]] [get_property $path slack] $hold]
+    $port_name $end_name $end_slack $hold]
 }
 puts "ECO insert: [dict size $moved] input buffers moved to their ports"
 
