@@ -444,7 +444,13 @@ check_placement -verbose
 global_connect
 
 # Route the changed nets: global routing has followed the changes, and the
-# detailed router routes every net without wires
+# detailed router routes every net without wires. Started on a routed
+# database, the router checks the whole die again and reads markers in the
+# untouched routing that sign-off's DRC passes (963 after its first pass in
+# a trial on final-7; on the partition it stayed at about 630 for every
+# later pass, runs/ofe_antenna_eco_2.rst), so it gets two repair passes
+# after the first, not the route stage's 64, and sign-off's DRC judges the
+# result.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 set destroyed 0
 dict for {net _} $::touched {
@@ -456,7 +462,7 @@ dict for {net _} $::touched {
 }
 puts "ECO insert: [llength $::new_cells] new cells, $destroyed nets unrouted for the detailed router"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 2 -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 913 "ECO insert: nets are left unrouted"
 }
