@@ -459,6 +459,23 @@ changed cells, and every sink below a changed clock cell, keeps 5 ps. The ECO re
 constraints again on the extracted wires, because the ports' delays refer
 to the register nearest the mean clock arrival of the routed tree.
 
+After the swaps, a session in shift mode lists the endpoints whose hold
+slack there lies under 5 ps; a port path's slack in shift mode differs from
+the functional mode's by its clock alone (scan_clk's input buffers ahead of
+the clock multiplexers), so each listed endpoint gets a functional-mode
+target that brings its shift-mode slack to 5 ps. An insertion step then
+changes cells and wires where swaps cannot: it clones the driver of each
+net whose far pins break a slew limit (60 ps on clock pins, 320 ps on
+others, each taken a tenth lower) and hangs the far pins on the clone at
+their centre; it moves an input buffer next to its port where a setup path
+under the margin spends its time on the port's wire and the port's paths
+have 30 ps of hold slack; and it adds delay cells (a BUFx2 tried as RVT,
+LVT and SLVT) on the short branches of the paths short of hold in either
+mode, each at the data input whose paths have the most setup slack, kept
+only while every path through it keeps 5 ps of setup. The new and moved
+cells are legalized among the locked routed cells, and the changed nets are
+routed incrementally.
+
 Floorplan
 ---------
 

@@ -52,12 +52,16 @@ TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(call hooks,top_route_setup.tcl) SKI
 # every wire (top_eco.tcl says why). The margins cover the difference
 # between the flow's extraction and sign-off's, which read the same worst
 # setup and hold slack within 3.2 ps on final-4.
-# After the swaps, a session in shift mode lists the endpoints under the hold
-# margin there, and the insertion step, in the functional mode, adds delay
-# cells on those endpoints' short branches and clones the drivers of the
-# nets whose far pins break a slew limit, then routes the changed nets
-# (top_eco_insert.tcl).
-TOP_ECO_SCRIPTS := $(call hooks,top_eco.tcl top_eco_shift.tcl top_eco_insert.tcl)
+# With TOP_ECO_INSERT=1, a session in shift mode then lists the endpoints
+# under the hold margin there, and the insertion step, in the functional
+# mode, clones drivers for slew, moves an input buffer for setup and adds
+# delay cells for hold, and routes the changed nets (top_eco_insert.tcl).
+# It is off by default: on route-7 its detailed route, started on the
+# routed database, took 75 minutes over three passes of the whole die,
+# left 771 router markers after its second and stopped in its third with
+# DRT-1231 on a pin of an untouched net (runs/ofe_top_eco.rst).
+TOP_ECO_INSERT ?= 0
+TOP_ECO_SCRIPTS := $(call hooks,top_eco.tcl $(if $(filter 1,$(TOP_ECO_INSERT)),top_eco_shift.tcl top_eco_insert.tcl))
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLVT_PERCENT=25
 
 TOP_FINAL_SCRIPTS := $(call hooks,top_final_layers.tcl top_route_report.tcl)
@@ -91,8 +95,8 @@ eco-ofe_top: route-ofe_top
 	  --run "test -f $(top_results)/5_4_routed.odb || cp $(top_results)/5_route.odb $(top_results)/5_4_routed.odb" \
 	  --run "$(top_orfs) ECO_STEP=extract RUN_SCRIPT=$(call hooks,top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run" \
 	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_STEP=swap ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run" \
-	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(call hooks,top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift run" \
-	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco_insert.tcl) RUN_LOG_NAME_STEM=5_4_eco_insert run"
+	  $(if $(filter 1,$(TOP_ECO_INSERT)),--run "$(top_orfs) $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(call hooks,top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift run" \
+	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco_insert.tcl) RUN_LOG_NAME_STEM=5_4_eco_insert run")
 
 # Density fill, extraction, final database, GDS with the partitions' own,
 # and the routed report
