@@ -333,3 +333,62 @@ the same build: flat timing at FF (hold -12.9 ps on 6 endpoints, core_clk
 channels 6.02 um). The fast-corner Gray report was given a parasitics
 folder of its own, so as not to rewrite the files that the flat run was
 reading. The checks targets now run every check and fail at the end.
+
+top-eco-4: insertion and an incremental route
+---------------------------------------------
+
+final-7's open items need cells or wires that a swap cannot give: the
+shift-mode hold of the configuration decoder's and the output FIFO's port
+paths, whose data paths are RVT with hold buffers already; the setup of
+``cfg_data[1]`` to ``commit_taken``, which spends 40 ps at SS on the port's
+61 um wire to a buffer that the placer put beside the decoder; the clock
+slew of three leaf nets (``u_fft_input``'s tag clock, two leaves of ring 4's
+read clock, one core_clk leaf) and the slew of one data net
+(``g_ring[7].u_ring/place39422``, 60 of its 98 pins), all at pins at the
+far end of a long wire. ``flow/scripts/top_eco_shift.tcl`` and
+``flow/scripts/top_eco_insert.tcl`` add two steps after the swaps, run by
+``make eco-ofe_top TOP_ECO_INSERT=1``:
+
+- a session in shift mode lists the endpoints under 5 ps of hold there (12
+  endpoint corners on top-eco-3: ``commit_ok`` -11.7 ps, ``clear_ok``
+  -8.8 ps, ``layout_ok`` -3.0 ps at SS, ``select`` -8.4 ps at FF among
+  them). A port path's slack in shift mode stood 12.1 ps (SS), 7.6 ps (TT)
+  and 4.4 ps (FF) below the functional mode's on every such endpoint, the
+  scan clock's input buffers seen under 5% OCV, so the insertion step gives
+  each listed endpoint a functional-mode target;
+- the insertion step clones the driver of each net whose far pins break a
+  slew limit and hangs those pins on the clone at their centre, moves an
+  input buffer next to its port where a setup path under the margin starts
+  there, and adds delay cells (BUFx2 as RVT, LVT or SLVT) at the data input
+  with the most setup slack on the short path of each endpoint short of
+  its target, then legalizes the new cells among the locked ones and routes
+  the changed nets incrementally.
+
+The step's own timing, on the extracted route-7 wires after top-eco-3's
+swaps (equal to sign-off's parasitics of final-7: setup -1.6 ps, hold
++0.4 / -4.0 / +0.9 ps at SS / FF / TT): five clones, whose far pins arrive
+later by the old wire's delay plus the clone's (the clone's cell delay is
+scaled in the session to stand for the unrouted wire to its input: 16.8 to
+89.1 ps of wire, 23.8 to 49.0 ps of clone); one input buffer moved 63.8 um
+(``input223``, to ``cfg_data[1]``'s pin, whose paths had 32.3 ps of hold);
+21 delay cells, after which hold reads +3.3 / +5.0 / +6.5 ps at SS / FF /
+TT in the functional mode. ``commit_ok`` and ``clear_ok`` stayed 13.7 and
+10.8 ps short of their shift-mode targets, since no pin on their short
+paths has the 17 ps of setup slack that the smallest cell and the margin
+need: their short and long paths share the decoder's last gates, and each
+``cfg_data`` bit's window between setup and shift-mode hold is 6 to 8 ps
+wide. The session does not see the moved buffer's gain (its wires keep
+their old parasitics).
+
+The detailed route, started on the routed database, does not stay with the
+changed nets: it checks the whole die again. In the make run at 7c7e747
+(NUM_CORES=12, 36 GB) its first pass took 32 minutes and left 963 router
+markers, as in an earlier trial with other cells, so they do not come from
+the changes; the second took 11 minutes and left 771; the third stopped
+after a minute with ``[ERROR DRT-1231] Pin
+g_ring[6].u_ring/g_slot_tag[4].tag[7]/SI does not have access point``, on a
+net that the step did not touch. The stage failed after 75 minutes. As on
+the partition (runs/ofe_antenna_eco_2.rst), the router reads markers in
+routing that the route stage had left at 0 and that sign-off's DRC passed.
+The insertion is therefore off by default, and the stage runs the
+extraction and the swaps as at c133d69, which rebuilds final-7.

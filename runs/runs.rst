@@ -400,6 +400,16 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 router violations; sign-off drc passed
      - 24,165 (196,156 cells, SLVT 11.3%)
+   * - top-eco-4
+     - 7c7e747
+     - ofe_top
+     - make NUM_CORES=12 signoff-ofe_top in the clean clone's build with the shift-mode list and the insertion step after top-eco-3's swaps on route-7: 5 driver clones, 1 input buffer moved 63.8 um, 21 delay cells; the incremental detailed route checked the whole die (963 router markers after its first pass, 771 after its second) and stopped in its third with DRT-1231 on an untouched net; stage failed after 75 min, no layout (runs/ofe_top_eco.rst)
+     - -1.6 (step's session, before routing)
+     - -1.6 (step's session)
+     - +3.3 at SS, +5.0 at FF, +6.5 at TT (step's session, before routing)
+     - not recorded
+     - 771 router markers
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.

@@ -70,6 +70,18 @@ failing check in that run, so the fast corner of flat timing, the Gray
 buses and the physical check were run by hand with the target's commands
 on the same build; the target now runs every check and fails at the end.
 
+An insertion step for the top's ECO stage (commits a079741 to f391f44,
+runs/ofe_top_eco.rst, top-eco-4) adds what swaps cannot: driver clones for
+the far pins behind the clock-slew and slew misses, an input buffer moved
+next to its port for the configuration decoder's setup, and delay cells
+for hold in both modes, with an incremental route. Its own timing before
+routing reads hold +3.3 / +5.0 / +6.5 ps at SS / FF / TT in the functional
+mode, and two configuration endpoints stay short of their shift-mode
+targets by 13.7 and 10.8 ps. Its detailed route, started on the routed
+database, checked the whole die, left 771 router markers after two passes
+and stopped in the third with DRT-1231 on an untouched net, so the step is
+off by default (`TOP_ECO_INSERT=1` runs it) and the top stays at final-7.
+
 final-4 (route-6 of the scripts of commit fd5c777 on the signed-off
 partition, runs/ofe_top_final_4.rst) was the last top layout before the
 ECO stage, with a whole sign-off run: SIGNOFF FAIL with 24 checks passed,
@@ -157,7 +169,9 @@ sharp clock edge, about 18 ps early at SS against flat timing
 (runs/ofe_top_views_slew.rst), and flat timing's setup (-25.4 ps at SS)
 and hold (-12.9 ps at FF); slew on 9 pins of one net at FF; clock slew
 (73.2 ps at TT on 12 pins); the top's cell count; the bench's run time
-(37 to 49 s in the last runs against 40 s).
+(37 to 49 s in the last runs against 40 s); an ECO route that finishes
+on the routed top, without which the insertion step's cells, clones and
+moved buffer stay out of the layout.
 The pending list is [tb/pending](tb/pending).
 
 ## Tools
@@ -185,7 +199,7 @@ the first failure.
 | `make place-ofe_antenna`, `make place-ofe_top` | each level through placement |
 | `make final-ofe_antenna` | the partition to GDS, with its hold ECO on the routed database |
 | `make views-ofe_antenna` | the partition's routed views, one corner a session |
-| `make cts-ofe_top`, `make route-ofe_top`, `make eco-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views) |
+| `make cts-ofe_top`, `make route-ofe_top`, `make eco-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views; `TOP_ECO_INSERT=1` adds the ECO's insertion step, whose route does not finish) |
 | `make checks-ofe_antenna`, `make checks-rtl`, `make checks-ofe_top` | the project's own checks (`TOP_RUN` and `ANTENNA_RUN` name the sign-off runs that flat timing reads) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command and the checks; it fails at the end if any failed |
 
