@@ -392,3 +392,51 @@ the partition (runs/ofe_antenna_eco_2.rst), the router reads markers in
 routing that the route stage had left at 0 and that sign-off's DRC passed.
 The insertion is therefore off by default, and the stage runs the
 extraction and the swaps as at c133d69, which rebuilds final-7.
+
+A second trial ran the same step in a scratch variant of the clean clone's
+build, on top-eco-3's swapped database, with the detailed route stopped
+after its second pass (``-droute_end_iter 1``; the committed script stops
+after the third). The passes took 47 minutes (963 and 771 router markers,
+the same counts as in the make run) and the layout was written. Of the 771
+markers, 765 are metal spacings on M1 and M2, nearly all between clock
+nets that the step did not touch (``clknet_0_g_ring[1].u_ring/...tag_clk``
+among them) and the supply rails; 4 shorts and 2 cut spacings lie beside
+the new cells in ring 4 (a delay cell's net against ``_0966_``, the read
+clock clone's net against ``net38506``), which are the step's own and
+which a finished route would have to clear. This layout is not a sign-off
+candidate.
+
+Sign-off's timing checks were run on it to judge the cells (``signoff run
+--only slack,clocks,electrical`` with ``-D results`` on the variant, its
+routed database given as the final one, so without the final stage's
+density fill)::
+
+  fail setup/func/SS: -0.000341 ns ... cfg_data[0] to u_cfg_decoder/commit_taken; 1 of 55981
+  fail hold/shift/SS: -0.010229 ns ... cfg_data[23] to u_cfg_decoder/commit_ok; 3 of 78866
+  fail hold/shift/TT: -0.000437 ns ... cfg_data[23] to u_cfg_decoder/commit_ok; 1 of 78866
+  electrical: 13 of 14 items passed; the one left is the pending row, under which nothing fails
+
+.. list-table:: Sign-off's timing checks, 5% OCV, typical-only SRAM views (estimates)
+   :header-rows: 1
+
+   * - Item
+     - final-7 (top-eco-3)
+     - trial layout (top-eco-3 and the insertion, route unfinished)
+   * - Setup, SS
+     - -1.4 ps, ``cfg_data[1]`` to ``commit_taken``
+     - -0.3 ps, ``cfg_data[0]`` to ``commit_taken``
+   * - Hold, functional mode, SS / TT / FF
+     - met / -0.7 / -4.0 ps
+     - +3.7 / +6.5 / +2.1 ps
+   * - Hold, shift mode, SS / TT / FF
+     - -11.9 / -8.3 / -8.3 ps
+     - -10.2 / -0.4 ps / met
+   * - Slew
+     - 9 pins at FF up to 0.3247 ns
+     - met at every corner (0.3105 ns at SS, 0.248 ns at FF at most)
+
+The moved buffer took ``cfg_data[1]`` out of the worst paths, and the next
+bit, ``cfg_data[0]``, misses by 0.3 ps. The clones cleared the slew, and
+the delay cells the functional hold and the shift-mode hold at FF. The
+shift-mode hold at SS stays on ``commit_ok`` and ``clear_ok``, as the
+step's own timing foretold.

@@ -81,6 +81,12 @@ targets by 13.7 and 10.8 ps. Its detailed route, started on the routed
 database, checked the whole die, left 771 router markers after two passes
 and stopped in the third with DRT-1231 on an untouched net, so the step is
 off by default (`TOP_ECO_INSERT=1` runs it) and the top stays at final-7.
+A second trial stopped the route after two passes and wrote a layout that
+is no sign-off candidate (4 shorts and 2 cut spacings beside the new cells
+among its markers). Sign-off's timing checks on it read setup -0.3 ps at
+SS, functional hold met at every corner (+3.7 / +6.5 / +2.1 ps), shift-mode
+hold -10.2 ps at SS and -0.4 ps at TT, and slew met; the figures and the
+run are in runs/ofe_top_eco.rst.
 
 final-4 (route-6 of the scripts of commit fd5c777 on the signed-off
 partition, runs/ofe_top_final_4.rst) was the last top layout before the
