@@ -415,6 +415,8 @@ density fill)::
   fail hold/shift/SS: -0.010229 ns ... cfg_data[23] to u_cfg_decoder/commit_ok; 3 of 78866
   fail hold/shift/TT: -0.000437 ns ... cfg_data[23] to u_cfg_decoder/commit_ok; 1 of 78866
   electrical: 13 of 14 items passed; the one left is the pending row, under which nothing fails
+  clocks: 10 of 11 items passed (clock slew 49.87 ps at TT, u_fft_input/group_antenna[0]);
+    the one left is the pending row, under which nothing fails
 
 .. list-table:: Sign-off's timing checks, 5% OCV, typical-only SRAM views (estimates)
    :header-rows: 1
@@ -434,9 +436,13 @@ density fill)::
    * - Slew
      - 9 pins at FF up to 0.3247 ns
      - met at every corner (0.3105 ns at SS, 0.248 ns at FF at most)
+   * - Clock slew, TT
+     - 73.2 ps on 12 pins
+     - 49.9 ps, met
 
 The moved buffer took ``cfg_data[1]`` out of the worst paths, and the next
-bit, ``cfg_data[0]``, misses by 0.3 ps. The clones cleared the slew, and
+bit, ``cfg_data[0]``, misses by 0.3 ps. The clones cleared the slew and
+the clock slew, and
 the delay cells the functional hold and the shift-mode hold at FF. The
 shift-mode hold at SS stays on ``commit_ok`` and ``clear_ok``, as the
 step's own timing foretold.

@@ -416,7 +416,7 @@ typical-only views, so every top-level figure is an estimate.
      - the insertion step by hand in a scratch variant of the clean clone's build on top-eco-3's database, NUM_CORES=12: 5 clones, 1 moved buffer, 21 delay cells, detailed route two passes in 47 min (963, 771 router markers: 765 spacings of untouched clock nets to the rails, 4 shorts and 2 cut spacings beside the new cells); sign-off's slack, clocks and electrical checks on the routed database without fill (runs/ofe_top_eco.rst)
      - -0.3 (sign-off)
      - -0.3 (sign-off)
-     - sign-off: +3.7 at SS, +6.5 at TT, +2.1 at FF; shift mode -10.2 / -0.4 / met
+     - sign-off: +3.7 at SS, +6.5 at TT, +2.1 at FF; shift mode -10.2 / -0.4 / met; slew met, clock slew 49.9 ps
      - not recorded
      - 771 router markers, not a sign-off candidate
      - not recorded

@@ -85,8 +85,8 @@ A second trial stopped the route after two passes and wrote a layout that
 is no sign-off candidate (4 shorts and 2 cut spacings beside the new cells
 among its markers). Sign-off's timing checks on it read setup -0.3 ps at
 SS, functional hold met at every corner (+3.7 / +6.5 / +2.1 ps), shift-mode
-hold -10.2 ps at SS and -0.4 ps at TT, and slew met; the figures and the
-run are in runs/ofe_top_eco.rst.
+hold -10.2 ps at SS and -0.4 ps at TT, slew met and clock slew 49.9 ps
+(met); the figures and the run are in runs/ofe_top_eco.rst.
 
 final-4 (route-6 of the scripts of commit fd5c777 on the signed-off
 partition, runs/ofe_top_final_4.rst) was the last top layout before the
