@@ -474,7 +474,9 @@ LVT and SLVT) on the short branches of the paths short of hold in either
 mode, each at the data input whose paths have the most setup slack, kept
 only while every path through it keeps 5 ps of setup. The new and moved
 cells are legalized among the locked routed cells, and the changed nets are
-routed incrementally.
+routed incrementally. The step runs only when asked for (``make
+eco-ofe_top TOP_ECO_INSERT=1``), because its detailed route, started on the
+routed top, checks the whole die and has not yet finished clean.
 
 Floorplan
 ---------
