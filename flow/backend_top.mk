@@ -52,15 +52,12 @@ TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(call hooks,top_route_setup.tcl) SKI
 # every wire (top_eco.tcl says why). The margins cover the difference
 # between the flow's extraction and sign-off's, which read the same worst
 # setup and hold slack within 3.2 ps on final-4.
-# With TOP_ECO_INSERT=1, a session in shift mode then lists the endpoints
-# under the hold margin there, and the insertion step, in the functional
-# mode, clones drivers for slew, moves an input buffer for setup and adds
-# delay cells for hold, and routes the changed nets (top_eco_insert.tcl).
-# It is off by default: on route-7 its detailed route, started on the
-# routed database, took 75 minutes over three passes of the whole die,
-# left 771 router markers after its second and stopped in its third with
-# DRT-1231 on a pin of an untouched net (runs/ofe_top_eco.rst).
-TOP_ECO_INSERT ?= 0
+# A session in shift mode then lists the endpoints under the hold margin
+# there, and the insertion step, in the functional mode, clones drivers for
+# slew, moves an input buffer for setup and adds delay cells for hold, and
+# routes the changed nets (top_eco_insert.tcl). TOP_ECO_INSERT=0 leaves
+# the stage at the swaps alone.
+TOP_ECO_INSERT ?= 1
 TOP_ECO_SCRIPTS := $(call hooks,top_eco.tcl $(if $(filter 1,$(TOP_ECO_INSERT)),top_eco_shift.tcl top_eco_insert.tcl))
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLVT_PERCENT=25
 

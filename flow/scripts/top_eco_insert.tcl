@@ -445,13 +445,27 @@ global_connect
 
 # Route the changed nets: global routing has followed the changes, and the
 # detailed router routes every net without wires. Started on a routed
-# database, the router checks the whole die again and reads markers in the
-# untouched routing that sign-off's DRC passes (963 after its first pass in
-# a trial on final-7; on the partition it stayed at about 630 for every
-# later pass, runs/ofe_antenna_eco_2.rst), so it gets two repair passes
-# after the first, not the route stage's 64, and sign-off's DRC judges the
-# result.
+# database, the router checks the whole die once more. On route-7 it read
+# 767 markers there between the clock tree's nets and the rails (765 metal
+# spacings, 2 cut spacings, every one on a net with one of the tree's
+# non-default rules, CTS_NDR_*), which the route stage had left at zero
+# markers and sign-off's DRC passed (final-7): the router judged the routed
+# wires beside the cells' pins against the rules' double spacing, and its
+# repair passes over them did not converge (771 after the second pass,
+# DRT-1231 in the third; runs/ofe_top_eco.rst). So the non-default rules
+# are taken off the nets before the detailed route. Their wires keep the
+# geometry that the route stage gave them, the nets rerouted here get the
+# technology's own rules, which sign-off's DRC checks, and the router's
+# markers are left to what the insertion touched.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO insert: non-default rules taken off $ndr_nets routed nets"
 set destroyed 0
 dict for {net _} $::touched {
   set wire [$net getWire]
@@ -462,7 +476,7 @@ dict for {net _} $::touched {
 }
 puts "ECO insert: [llength $::new_cells] new cells, $destroyed nets unrouted for the detailed router"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 2 -verbose 1
+  -droute_end_iter 8 -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 913 "ECO insert: nets are left unrouted"
 }
