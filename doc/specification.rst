@@ -474,9 +474,13 @@ LVT and SLVT) on the short branches of the paths short of hold in either
 mode, each at the data input whose paths have the most setup slack, kept
 only while every path through it keeps 5 ps of setup. The new and moved
 cells are legalized among the locked routed cells, and the changed nets are
-routed incrementally. The step runs only when asked for (``make
-eco-ofe_top TOP_ECO_INSERT=1``), because its detailed route, started on the
-routed top, checks the whole die and has not yet finished clean.
+routed incrementally. Before that route, the clock tree's non-default rules
+(the layers' own widths at twice their spacing) are taken off the routed
+nets: the router, started on the routed top, checks the whole die and reads
+the finished clock wires beside the cells' pins against the doubled
+spacing, which it cannot clear, while no wire changes when the rules go and
+sign-off's DRC checks the technology's own rules. ``TOP_ECO_INSERT=0``
+leaves the stage at the swaps.
 
 Floorplan
 ---------

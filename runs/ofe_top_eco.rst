@@ -454,3 +454,94 @@ of routing that the route stage had finished; the flagged clock nets carry
 the clock tree's non-default rules (286 of the top's 5,617 clock nets do).
 More passes do not bring it to zero, and the ECO's new nets need a route
 that leaves the others alone.
+
+top-eco-5 and final-8: the tree's non-default rules
+---------------------------------------------------
+
+Every one of the 765 metal spacings and both cut spacings that the router
+read on top-eco-4b lay on a net with one of the clock tree's non-default
+rules (``CTS_NDR_0`` to ``CTS_NDR_138``, on 286 nets, read from the
+layout's database against the router's marker file). 641 of the metal
+spacings had a rail (``VDD`` or ``VSS``) on the other side and 124 another
+net; 760 of them were on M1 and M2, at the cells' clock pins. The rules keep each layer's width and double its spacing
+(M2: 18 nm wide, 36 nm apart instead of 18 nm). The route stage had left
+those wires at zero markers, and sign-off's DRC passed them on final-7;
+started again on the routed database, the router judged them against the
+doubled spacing beside the pins. The 4 shorts were the only markers off
+those nets.
+
+The insertion step now takes the rules off every net before its detailed
+route (``flow/scripts/top_eco_insert.tcl``). No wire changes: widths are
+the same, and the nets that the step reroutes get the technology's own
+rules, which sign-off's DRC checks. The step runs by default from commit
+b528480, with up to 8 repair passes.
+
+In ``make NUM_CORES=12 final-ofe_top`` in the clean clone's build (route-7,
+top-eco-3's 258 swaps, then the same 5 clones, 1 moved buffer and 21 delay
+cells as top-eco-4, since the step repeats exactly), the log reads::
+
+  ECO insert: non-default rules taken off 286 routed nets
+  ECO insert: 27 new cells, 0 nets unrouted for the detailed router
+  [INFO DRT-0199]   Number of violations = 153.
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 1.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 06:44:09, elapsed time = 00:38:22, memory = 33032.14 (MB), peak = 36436.32 (MB)
+  eco-ofe_top: done in 3649 s (4765c7f2fecd)
+  final-ofe_top: done in 1011 s (d8c6130c8cf5)
+
+The first pass's 153 markers were its own (17 shorts on M2, 18 on M6,
+eolKeepOut and cut spacings) and the second pass cleared all but three.
+The layout is final-8.
+
+Sign-off's run on final-8 (``make NUM_CORES=12 signoff-ofe_top``, which
+the make target counts as failed after 6,344 s, since the verdict is not
+a pass)::
+
+  SIGNOFF FAIL ofe_top (not signed off): 25 passed; failed: clocks, electrical; open: size, slack
+  fail pending/*: nothing fails under the pending row ofe_top:electrical:*: remove the row
+  fail pending/slew/*: nothing fails under the pending row ofe_top:clocks:slew/*: remove the row
+  fail setup/func/SS: -0.002321 ns ... cfg_data[0] to u_cfg_decoder/commit_taken$_DFF_P_/D; 2 of 55981 endpoints miss
+  fail hold/shift/SS: -0.0102 ns ... cfg_data[23] to u_cfg_decoder/commit_ok$_DFF_P_/D; 3 of 78866 endpoints miss
+  fail hold/shift/TT: -0.000724 ns ... cfg_data[23] to u_cfg_decoder/commit_ok$_DFF_P_/D; 1 of 78866 endpoints miss
+
+With the two rows taken out of tb/pending, ``signoff run --only
+clocks,electrical`` on the same layout read ``PASS electrical 13 of 13``
+and ``PASS clocks 10 of 10``.
+
+.. list-table:: Sign-off's timing checks, 5% OCV, typical-only SRAM views (estimates)
+   :header-rows: 1
+
+   * - Item
+     - final-7 (top-eco-3)
+     - final-8 (top-eco-3 and the insertion step)
+   * - Setup, SS
+     - -1.4 ps, ``cfg_data[1]`` to ``commit_taken``
+     - -2.3 ps, ``cfg_data[0]`` to ``commit_taken``; -1.5 ps, ``out_ready`` to ``u_out_fifo/staged[0]``
+   * - Hold, functional mode, SS / TT / FF
+     - met / -0.7 / -4.0 ps
+     - +1.8 / +6.5 / +1.8 ps
+   * - Hold, shift mode, SS / TT / FF
+     - -11.9 / -8.3 / -8.3 ps
+     - -10.2 / -0.7 / +1.8 ps
+   * - Slew
+     - 9 pins at FF up to 0.3247 ns
+     - met (0.3105 ns at SS, 0.2479 ns at FF at most)
+   * - Clock slew, TT
+     - 73.2 ps on 12 pins
+     - 49.9 ps, met
+
+Both setup misses run through one of the step's delay cells:
+``eco_hold108055`` (BUFx2, LVT) at ``input212/A``, at the decoder's end
+of ``cfg_data[0]``'s 65 um port wire, put there for ``layout_ok``'s
+shift-mode target, and ``u_out_fifo/eco_hold108045`` for ``staged[0]``'s
+functional hold at FF. The step's own session read 14.4 and 5.8 ps of
+setup through them; sign-off reads the paths through them at -2.3 and
+-1.5 ps. The difference, 7 to 15 ps where the session and sign-off agreed
+within 3.2 ps before any insertion, was not traced; the session times a
+net that it has split without the routed parasitics it had, so a delay
+cell at the far end of a long wire is the likely case. The shift-mode hold
+at SS stays on ``commit_ok``, ``clear_ok`` and ``layout_ok``, as the
+step's own timing foretold. Flat timing (the project's check) reads setup
+-25.4 ps at SS on 21 endpoints (final-7: 16) and hold +1.5 ps at FF
+(final-7: -12.9 ps).

@@ -420,6 +420,26 @@ typical-only views, so every top-level figure is an estimate.
      - not recorded
      - 771 router markers, not a sign-off candidate
      - not recorded
+   * - final-8
+     - b528480
+     - ofe_top
+     - make NUM_CORES=12 final-ofe_top and signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 21 delay cells) with the clock tree's non-default rules taken off before its detailed route (153, 3, 1, 0 router markers in 38 min), fill, GDS; whole sign-off run: 25 passed, clocks and electrical failed only on their stale pending rows and passed with them removed (--only clocks,electrical), size and slack open (runs/ofe_top_eco.rst)
+     - -2.3 (sign-off)
+     - -3.8 (sign-off, 2 endpoints)
+     - sign-off: +1.8 at SS, +6.5 at TT, +1.8 at FF; shift mode -10.2 / -0.7 / +1.8
+     - 0
+     - 0 router violations; sign-off drc passed
+     - 24,169 (196,182 cells, SLVT 11.3%)
+   * - cts-8
+     - b528480 and the configuration inputs' pins about 1 um apart (not committed)
+     - ofe_top
+     - trial in the workspace's build: floorplan, placement and clock stage with the 34 pins of cfg_valid, cfg_ready and cfg_data in 0.285 to 0.33 of the north edge, the frozen order kept; the clock tree's latest sinks (the FFT input's registers) came at 916.3 ps against route-7's 777.0 ps, and the stage ended at setup -41.9 ps (TNS -408.5 ps) and hold -8.3 ps against -3.2 and +1.4 ps; stopped in its route stage, pin order unchanged
+     - -41.9 (clock stage)
+     - -408.5 (clock stage)
+     - -8.3 (clock stage)
+     - not run
+     - not run
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.
