@@ -507,7 +507,10 @@ a pass)::
 
 With the two rows taken out of tb/pending, ``signoff run --only
 clocks,electrical`` on the same layout read ``PASS electrical 13 of 13``
-and ``PASS clocks 10 of 10``.
+and ``PASS clocks 10 of 10``, and a second whole run at commit edd7805, in
+a clone of that commit on the same build, read::
+
+  SIGNOFF OPEN ofe_top (not signed off): 27 passed; open: size, slack
 
 .. list-table:: Sign-off's timing checks, 5% OCV, typical-only SRAM views (estimates)
    :header-rows: 1

@@ -423,7 +423,7 @@ typical-only views, so every top-level figure is an estimate.
    * - final-8
      - b528480
      - ofe_top
-     - make NUM_CORES=12 final-ofe_top and signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 21 delay cells) with the clock tree's non-default rules taken off before its detailed route (153, 3, 1, 0 router markers in 38 min), fill, GDS; whole sign-off run: 25 passed, clocks and electrical failed only on their stale pending rows and passed with them removed (--only clocks,electrical), size and slack open (runs/ofe_top_eco.rst)
+     - make NUM_CORES=12 final-ofe_top and signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 21 delay cells) with the clock tree's non-default rules taken off before its detailed route (153, 3, 1, 0 router markers in 38 min), fill, GDS; whole sign-off run: 25 passed, clocks and electrical failed only on their stale pending rows and passed with them removed (--only clocks,electrical); second whole run at edd7805: SIGNOFF OPEN, 27 passed, size and slack open (runs/ofe_top_eco.rst)
      - -2.3 (sign-off)
      - -3.8 (sign-off, 2 endpoints)
      - sign-off: +1.8 at SS, +6.5 at TT, +1.8 at FF; shift mode -10.2 / -0.7 / +1.8

@@ -47,15 +47,18 @@ clocks and electrical only on their pending rows, under which nothing
 failed any more: slew is met at every corner (0.3105 ns at SS at most
 against 0.32 ns) and clock slew is 49.9 ps at TT against 60 ps. With the
 two rows taken out of tb/pending, `signoff run --only clocks,electrical`
-on the same layout passed both. Setup misses by 2.3 ps at SS on 2
+on the same layout passed both, and a second whole sign-off run on it at
+commit edd7805 (`signoff run signoff/ofe_top.toml -j 12` in a clone of
+that commit whose build folder is the same build) ended in SIGNOFF OPEN
+with 27 checks passed and size and slack open. Setup misses by 2.3 ps at SS on 2
 endpoints (`cfg_data[0]` to the configuration decoder, `out_ready` to the
 output FIFO, each through one of the step's delay cells, whose own timing
 read 14.4 and 5.8 ps there), hold is met at every corner in the functional
 mode (+1.8 ps at SS and FF) and misses by 10.2 ps at SS on 3 endpoints and
 0.7 ps at TT on 1 in the shift mode, all configuration port paths; size
-stays open. So the top is SIGNOFF OPEN with size and slack open. The
-clone lay outside the workspace with no lock folder beside it, so its
-sign-off runs had no lock to compare (lock not applicable); CI compares the
+stays open. So the top is not signed off. The clones lay outside the
+workspace with no lock folder beside them, so their sign-off runs had no
+lock to compare (lock not applicable); CI compares the
 same files with `signoff lock` at every landing.
 
 The project's checks of final-8 (`make checks-ofe_top` in the same build):
@@ -110,8 +113,8 @@ and is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off on final-8 | met |
-| Bench run time | under 40 s in Verilator | 54 s in all (sign-off on final-8, beside the sign-off's other checks and a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-8 | open: 37 to 54 s in the last runs |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off runs on final-8 | met |
+| Bench run time | under 40 s in Verilator | 48 s in all (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-8 | open: 37 to 54 s in the last runs |
 | Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
@@ -139,7 +142,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2), make signoff-ofe_top at b528480 (final-8) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2), make checks-ofe_top at b528480 (final-8) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-8 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-8: SIGNOFF FAIL in the whole run only because the clocks and electrical rows of tb/pending had nothing left under them; with them taken out, both checks pass in a run of those two (`--only clocks,electrical`), and the whole run's other checks stand, with size and slack open (final-7: SIGNOFF OPEN, size, slack, clocks and electrical open) | make signoff at c133d69, eco-2, make signoff-ofe_top at b528480 | partition met, top open |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-8: SIGNOFF OPEN, 27 checks passed, size and slack open (the first run at b528480 failed clocks and electrical only on their pending rows, which had nothing left under them and were taken out; final-7: SIGNOFF OPEN, size, slack, clocks and electrical open) | make signoff at c133d69, eco-2, sign-off runs at b528480 and edd7805 | partition met, top open |
 
 ## Closed and open
 
@@ -154,7 +157,7 @@ SIGNOFF PASS (eco-2, and again in the make signoff run); the top to GDS on
 the signed-off partition, with an ECO stage on the routed database that
 swaps threshold voltages and then clones drivers, moves an input buffer
 and adds delay cells, with an incremental route that finishes clean
-(final-8); one `make signoff` from a clean clone that rebuilt both levels
+(final-8, SIGNOFF OPEN with 27 checks passed); one `make signoff` from a clean clone that rebuilt both levels
 to GDS and ran both sign-off runs and the project's checks (final-7), and
 the ECO and final stages and the top's sign-off run again on that build
 (final-8), in which DRC, LVS, equivalence, rtl, gate-level simulation,
