@@ -470,9 +470,16 @@ others, each taken a tenth lower) and hangs the far pins on the clone at
 their centre; it moves an input buffer next to its port where a setup path
 under the margin spends its time on the port's wire and the port's paths
 have 30 ps of hold slack; and it adds delay cells (a BUFx2 tried as RVT,
-LVT and SLVT) on the short branches of the paths short of hold in either
-mode, each at the data input whose paths have the most setup slack, kept
-only while every path through it keeps 5 ps of setup. The new and moved
+LVT and SLVT) on the paths short of hold in either mode, each at the data
+input nearest the endpoint whose paths have the setup slack for a cell,
+kept only while every path through it keeps 5 ps of setup. Where no such
+input exists, delay cells that earlier stages put on the endpoint's longest
+path for hold are first made faster, one at a time, while every path
+through them keeps 17 ps of hold (the margin and the shift mode's 12 ps
+less on port paths). The session times its own changes: a net that a new
+cell cuts keeps its wire as a load, and the cell carries the wire delay
+that its input lost; a moved input buffer drives both wires as a load and
+carries the port wire's delay in its late delay only. The new and moved
 cells are legalized among the locked routed cells, and the changed nets are
 routed incrementally. Before that route, the clock tree's non-default rules
 (the layers' own widths at twice their spacing) are taken off the routed

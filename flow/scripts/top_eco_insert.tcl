@@ -1,7 +1,7 @@
 # Top ECO, insertion: driver clones on the nets whose far pins break the
 # slew limits, input buffers moved to their ports where the port's wire
-# spends a setup path, and delay cells on the short branches of paths short
-# of hold in either mode, placed among the routed cells and routed
+# spends a setup path, and delay cells on paths short of hold in either
+# mode, nearest their endpoints, placed among the routed cells and routed
 # incrementally
 #
 # The swaps (top_eco.tcl) cannot shorten a wire or lengthen a path of RVT
@@ -50,6 +50,72 @@ proc estimate_load { net } {
   set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0 }]
   set_load [expr { 0.2 * $span }] $net
+}
+
+# Wire capacitance of a net in fF, from its parasitics while it has them
+proc wire_load { net } {
+  return [expr { [sta::Net_wire_capacitance $net [sta::cmd_scene] max] * 1e15 }]
+}
+
+# A pin's latest or earliest arrival over both edges, or "" where the pin
+# has none (an edge that no path reaches reads infinite)
+proc pin_arrival { pin kind } {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${kind}_$edge]
+    if { [string is double -strict $value] && abs($value) < 1e20 } {
+      lappend values $value
+    }
+  }
+  if { [llength $values] == 0 } {
+    return ""
+  }
+  return [expr { $kind == "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values] }]
+}
+
+# Derate a buffer so that its delay, late and early, grows by the given
+# amounts (the design's derates are 0.95 and 1.05)
+proc carry_delay { cell_name extra_max extra_min } {
+  set cell [get_cells $cell_name]
+  set_timing_derate -early -cell_delay 0.95 $cell
+  set_timing_derate -late -cell_delay 1.05 $cell
+  foreach kind {max min} extra [list $extra_max $extra_min] factor {1.05 0.95} {
+    set input [pin_arrival [get_pins $cell_name/A] $kind]
+    set output [pin_arrival [get_pins $cell_name/Y] $kind]
+    if { $input == "" || $output == "" } {
+      continue
+    }
+    set delay [expr { max(1.0, $output - $input) }]
+    set derate [expr { $factor * (1.0 + max(0.0, $extra) / $delay) }]
+    set_timing_derate [expr { $kind == "max" ? "-late" : "-early" }] -cell_delay $derate $cell
+  }
+}
+
+# Carry into an inserted buffer what its input lost of the arrival that
+# the pin had before
+proc carry_wire { cell_name arrival_max arrival_min } {
+  set lost {}
+  foreach kind {max min} arrival [list $arrival_max $arrival_min] {
+    set input [pin_arrival [get_pins $cell_name/A] $kind]
+    if { $arrival == "" || $input == "" } {
+      lappend lost 0.0
+    } else {
+      lappend lost [expr { max(0.0, $arrival - $input) }]
+    }
+  }
+  carry_delay $cell_name {*}$lost
+  return $lost
+}
+
+# The delay of the wire from an input port to a load pin, latest or
+# earliest
+proc port_wire_delay { port pin kind } {
+  set path [lindex [find_timing_paths -from $port -through $pin -path_delay $kind] 0]
+  if { $path == "" } {
+    return 0.0
+  }
+  set points [get_property $path points]
+  return [expr { max(0.0, [get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]) }]
 }
 
 proc worst_slack_all { kind } {
@@ -241,12 +307,34 @@ foreach setup_end $setup_ends {
     puts [format "ECO insert: %s buffer %.1f um from its port, hold %.1f ps, left" $port_name $distance $hold]
     continue
   }
+  # The session keeps the nets' routed parasitics, which the move makes
+  # wrong: the port's wire becomes the buffer's. Both nets get lumped
+  # loads as they will be (the port next to the buffer, about 2.5 um of
+  # wire; the buffer's output with both wires). A lumped load leaves out
+  # the wire's own delay, which the router's new wire may or may not keep:
+  # the buffer carries the old wire's delay in its late delay and none of
+  # it in its early delay, so that the session errs towards failing both
+  # setup and hold. On route-7, cfg_data[1]'s buffer, moved 63.8 um,
+  # had 14.9 fF and 39.9 ps of wire at SS; the session then read setup at
+  # commit_taken 7.5 ps, where final-8, routed and extracted, reads 29.2 ps
+  # or more on the port's paths.
+  set input_pin [lindex $loads 0]
+  set output_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction==output"]]
+  set port_load [wire_load [get_nets $port_name]]
+  set output_load [wire_load $output_net]
+  set wire_max [port_wire_delay $start $input_pin max]
   set core [$block getCoreArea]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set new_x [expr { min(max($port_x, [$core xMin]), [$core xMax] - $width) }]
   set new_y [expr { min(max($port_y, [$core yMin]), [$core yMax] - $height) }]
   $inst setLocation $new_x $new_y
+  set_load 0.5 [get_nets $port_name]
+  set_load [expr { $port_load + $output_load }] $output_net
+  carry_delay [get_full_name $buffer] $wire_max 0.0
+  set after_setup [get_property [lindex [find_timing_paths -to [get_pins $end_name] -path_delay max -scenes slow] 0] slack]
+  puts [format "ECO insert: %s moved to its port: wire %.1f fF and %.1f ps, setup at %s %.1f -> %.1f ps" \
+          [get_full_name $buffer] $port_load $wire_max $end_name $end_slack $after_setup]
   dict set moved $port_name 1
   lappend ::new_cells $inst
   foreach pin [get_pins -of_objects $buffer] {
@@ -319,16 +407,125 @@ proc deficit { endpoint } {
 }
 
 # Insert a delay cell at the data input on the endpoint's shortest path
-# whose paths have the most setup slack, one at a time. The cell is tried
-# as RVT, LVT and SLVT in turn, slowest first, and kept in the first that
-# leaves the setup of every path through it within the margin and gains
-# hold at the endpoint; a pin has to have the margin and the SLVT cell's
-# delay at SS (12 ps is taken) in setup slack to be tried.
+# that lies nearest the endpoint, one at a time. A pin has to have the
+# margin and the SLVT cell's delay at SS (12 ps is taken) in setup slack to
+# be tried. The cell is tried as RVT, LVT and SLVT in turn, slowest first,
+# and kept in the first that leaves the setup of every path through it
+# within the margin and gains hold at the endpoint.
+#
+# The pin nearest the endpoint delays that endpoint's paths alone, from all
+# of its startpoints. On route-7 the pin with the most setup slack was taken
+# instead, which lay near the start: the configuration decoder's flops
+# commit_ok, clear_ok and layout_ok are each reached in few gates from
+# twenty or more ports, so a cell there fixed one port's paths at a time,
+# and slowed that port's paths to every other decoder flop, whose setup
+# then had no room for their own cells (final-8: 4 cells for layout_ok,
+# commit_ok and clear_ok left 10.2 and 7.3 ps short in shift mode).
+#
+# When the cell goes in, the routed net's parasitics no longer reach the
+# pin that now takes its wire's end, the cell's input: the net arrives there
+# without its wire's delay (cfg_data[0]'s 65 um port wire: 7.3 ps less at
+# SS), and a short net loses its parasitics altogether. On final-8 the step
+# read 14.4 and 5.8 ps of setup through two of its cells where sign-off read
+# -2.3 and -1.5 ps. So a net left without parasitics gets its wire
+# capacitance back as a load, and the cell is derated to carry what is
+# still missing of the pin's arrival, in each of the step's decisions.
+
 
 set hold_steps {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set cell_cost 12.0
 set hold_count 0
 set refused [dict create]
+set roomed [dict create]
+
+# The input pin nearest the endpoint on its shortest path at the corner
+# with the setup slack for a cell, or none
+proc hold_pin { endpoint corner threshold } {
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $corner] 0]
+  set best ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin is_port] || [get_property $pin direction] != "input"
+         || [dict exists $::refused [get_full_name $pin]] } {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if { ![regexp {_ASAP7_75t_} [get_property $cell ref_name]] } {
+      continue
+    }
+    if { [get_property $pin slack_max] >= $threshold } {
+      set best $pin
+    }
+  }
+  return $best
+}
+
+# Setup room: where no pin has the setup slack for a cell, the endpoint's
+# longest path may run through delay cells that earlier stages put in for
+# hold (hold*, port_hold*). On route-7 the configuration decoder's opcode
+# bits reach clear_ok through five RVT port_hold buffers each, which leave
+# clear_ok 12.9 ps of setup, while its shortest paths, through the
+# reduction of the other 28 bits, miss hold in shift mode by 8.8 ps. Such a
+# cell is made faster (RVT to LVT to SLVT), one at a time, while every
+# path through it keeps the hold margin plus the shift mode's offset on port
+# paths (12.0 ps at SS, 7.6 at TT and 4.4 at FF on route-7's configuration
+# ports, 12 ps is taken at every corner), until the endpoint has the setup
+# slack for a cell, with 4 ps more than a pin needs to be tried, so that an
+# SLVT cell there keeps the margin.
+set shift_offset 12.0
+proc make_room { endpoint need } {
+  set swaps 0
+  set tried [dict create]
+  while { $swaps < 8 } {
+    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] 0]
+    set slack [get_property $path slack]
+    if { $slack >= $need } {
+      break
+    }
+    # Names only: a later search frees the path and its points
+    set pin_names {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { ![get_property $pin is_port] && [get_property $pin direction] == "input" } {
+        lappend pin_names [get_full_name $pin]
+      }
+    }
+    set swapped 0
+    foreach pin_name $pin_names {
+      set cell [get_cells -of_objects [get_pins $pin_name]]
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if { [dict exists $tried $cell_name] || ![regexp {(^|/)(port_)?hold[0-9_]} $cell_name]
+           || ![regexp {^(BUF.*_ASAP7_75t_)(R|L)$} $master -> base vt] } {
+        continue
+      }
+      dict set tried $cell_name 1
+      set faster [expr { $vt == "R" ? "${base}L" : "${base}SL" }]
+      replace_cell [get_cells $cell_name] $faster
+      set hold 1e9
+      foreach corner $::env(CORNERS) {
+        foreach hold_path [find_timing_paths -through [get_pins $pin_name] -path_delay min -scenes $corner] {
+          set hold [expr { min($hold, [get_property $hold_path slack]) }]
+        }
+      }
+      if { $hold < $::hold_margin + $::shift_offset } {
+        replace_cell [get_cells $cell_name] $master
+        continue
+      }
+      set after [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] 0] slack]
+      puts $::insert_log [format "%s %s from %s for setup room at %s, %.1f -> %.1f ps, hold through it %.1f ps" \
+        $cell_name $faster $master $endpoint $slack $after $hold]
+      incr swaps
+      set swapped 1
+      break
+    }
+    if { !$swapped } {
+      break
+    }
+  }
+  return $swaps
+}
+
 for { set round 0 } { $round < 6 } { incr round } {
   set inserted 0
   foreach endpoint [dict keys $targets] {
@@ -336,23 +533,12 @@ for { set round 0 } { $round < 6 } { incr round } {
     if { $short <= 0 } {
       continue
     }
-    set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $corner] 0]
-    set best ""
-    set best_slack [expr { $cell_cost + $setup_margin }]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin is_port] || [get_property $pin direction] != "input"
-           || ([dict exists $refused [get_full_name $pin]] && [dict get $refused [get_full_name $pin]]) } {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      if { ![regexp {_ASAP7_75t_} [get_property $cell ref_name]] } {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if { $slack > $best_slack } {
-        set best $pin
-        set best_slack $slack
+    set threshold [expr { $cell_cost + $setup_margin }]
+    set best [hold_pin $endpoint $corner $threshold]
+    if { $best == "" && ![dict exists $roomed $endpoint] } {
+      dict set roomed $endpoint 1
+      if { [make_room $endpoint [expr { $threshold + 4.0 }]] > 0 } {
+        set best [hold_pin $endpoint $corner $threshold]
       }
     }
     if { $best == "" } {
@@ -364,6 +550,10 @@ for { set round 0 } { $round < 6 } { incr round } {
     set pin_name [get_full_name $best]
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $best]] getLocation] x y
     set before [hold_slack $endpoint $corner]
+    set old_net [get_nets -of_objects $best]
+    set old_load [wire_load $old_net]
+    set arrival_max [pin_arrival $best max]
+    set arrival_min [pin_arrival $best min]
     insert_buffer -buffer_cell [lindex $hold_steps 0] -load_pins [list $best] \
       -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
       -buffer_name eco_hold -net_name eco_hold_net
@@ -371,6 +561,10 @@ for { set round 0 } { $round < 6 } { incr round } {
     set buffer_name [get_full_name $buffer]
     set buffer_input [get_nets -of_objects [get_pins $buffer_name/A]]
     set buffer_output [get_nets -of_objects [get_pins $buffer_name/Y]]
+    if { [wire_load $buffer_input] == 0.0 } {
+      set_load $old_load $buffer_input
+    }
+    set lost [carry_wire $buffer_name $arrival_max $arrival_min]
     set after [hold_slack $endpoint $corner]
     set setup [get_property [get_pins $buffer_name/A] slack_max]
     foreach step [lrange $hold_steps 1 end] {
@@ -378,13 +572,14 @@ for { set round 0 } { $round < 6 } { incr round } {
         break
       }
       replace_cell $buffer $step
+      set lost [carry_wire $buffer_name $arrival_max $arrival_min]
       set after [hold_slack $endpoint $corner]
       set setup [get_property [get_pins $buffer_name/A] slack_max]
     }
     set hold_cell [get_property $buffer ref_name]
-    puts $::insert_log [format "%s %s %.2f,%.2f hold at %s, %s %.1f -> %.1f ps at %s, setup through it %.1f ps" \
+    puts $::insert_log [format "%s %s %.2f,%.2f hold at %s, %s %.1f -> %.1f ps at %s, setup through it %.1f ps, wire %.1f fF, %.1f and %.1f ps carried" \
       [get_full_name $buffer] $hold_cell [expr { $x / 1000.0 }] [expr { $y / 1000.0 }] $pin_name \
-      $endpoint $before $after $corner $setup]
+      $endpoint $before $after $corner $setup $old_load {*}$lost]
     if { $after < $before + 0.5 || $setup < $setup_margin } {
       # Take the cell out again and reconnect the pin
       disconnect_pin $buffer_output $best
