@@ -548,3 +548,113 @@ at SS stays on ``commit_ok``, ``clear_ok`` and ``layout_ok``, as the
 step's own timing foretold. Flat timing (the project's check) reads setup
 -25.4 ps at SS on 21 endpoints (final-7: 16) and hold +1.5 ps at FF
 (final-7: -12.9 ps).
+
+top-eco-6 and final-9: delay cells at the endpoint
+--------------------------------------------------
+
+final-8's remaining misses were the insertion step's own. Timing of the
+final-8 layout with sign-off's extracted wires, port by port, showed:
+
+- The configuration decoder's ``commit_ok``, ``clear_ok`` and ``layout_ok``
+  are each a comparison of the 32-bit word with a constant: an OR
+  reduction of 28 (or 19) bits and the opcode's four. Their shortest paths
+  come from the reduction's bits that enter near the decoder
+  (``cfg_data[23]``, ``[20]``, ``[19]``, ``[3]``, ``[21]``, ``[1]``), their
+  longest from the opcode bits, which reach ``clear_ok`` and
+  ``commit_taken`` through five RVT hold buffers of the route stage's port
+  hold repair each (setup 12.9 and 7.8 ps). The step had taken, on each
+  short path, the pin with the most setup slack, which lay at a port's
+  buffer: each cell fixed one port's paths, slowed that port's paths to
+  every other decoder flop, and left the next flop without room (four
+  cells for ``layout_ok``; ``commit_ok`` and ``clear_ok`` refused).
+- A port path's hold slack in shift mode is its functional slack less a
+  constant: 12.0 ps at SS, 7.6 at TT and 4.4 at FF on all 123, 165 and 174
+  configuration port paths within 60 ps (scan_clk's input buffers ahead of
+  the clock multiplexers, derated).
+- ``insert_buffer`` leaves the cut net's parasitics without the pin that
+  the new cell takes over: on ``cfg_data[0]``'s 65 um port wire the cell's
+  input arrived 7.3 ps earlier at SS than the pin had, and a short net lost
+  its parasitics altogether (wire capacitance 0). That is why the step read
+  14.4 and 5.8 ps of setup through ``eco_hold108055`` and
+  ``u_out_fifo/eco_hold108045``, which sign-off read at -2.3 and -1.5 ps.
+  A net given a load by ``set_load`` drops its parasitics for that lumped
+  load.
+
+The step now (commit 39992fa) takes the input nearest the endpoint that
+has the setup slack for a cell, so that one cell delays the endpoint's
+paths from all of its ports; derates each new cell by the arrival that its
+input lost, and gives a net left without parasitics its wire capacitance as
+a load; times the moved input buffer with both wires as its load and the
+port wire's delay (39.9 ps at SS on ``cfg_data[1]``, 14.9 fF) in its late
+delay only; and, where no input has the room, makes hold buffers of
+earlier stages on the endpoint's longest path faster while every path
+through them keeps 17 ps of hold.
+
+A trial of the step's timing on route-7 with top-eco-3's swaps, in a
+scratch variant of the clean clone's build (the step cut off before its
+legalization and route), made 17 hold cells and left the session at setup
+5.0 ps and hold 5.0 ps at worst. ``make NUM_CORES=12 final-ofe_top`` at
+commit 39992fa then made the same list (``5_4_eco_inserts.rpt``)::
+
+  ECO insert: input223 moved to its port: wire 14.9 fF and 39.9 ps, setup at u_cfg_decoder/commit_taken$_DFF_P_/D -1.6 -> 7.5 ps
+  ECO insert: 17 hold cells
+  ECO insert: after the hold cells
+  ECO insert:   slow setup     5.0 ps, hold     5.1 ps
+  ECO insert:   fast setup   146.7 ps, hold     5.0 ps
+  ECO insert:   typ  setup    98.7 ps, hold     6.5 ps
+  ECO insert: 23 new cells, 0 nets unrouted for the detailed router
+  [INFO DRT-0199]   Number of violations = 139.
+  [INFO DRT-0199]   Number of violations = 7.
+  [INFO DRT-0199]   Number of violations = 8.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco-ofe_top: done in 4846 s (d75e81cae57a)
+  final-ofe_top: done in 1082 s (d02aac30c90a)
+
+The decoder's three flops each got their cell at or next to the endpoint:
+``commit_ok`` an SLVT cell at its D input (0.4 to 15.3 ps at SS) and an
+RVT cell at ``_2184_/A`` (to 18.1 ps), ``clear_ok`` an SLVT cell at the
+input of its own AND gate from the shared reduction (3.2 to 18.1 ps), and
+``layout_ok`` an LVT cell at the input of its own AND gate (9.0 to
+27.3 ps). The output FIFO's ``select`` (two cells) and ``staged[0]`` got
+theirs at their D inputs, ``presented`` and the valid port's register one
+gate before; eight cells went to scan hops in ring 4, its feed register
+and ring 7, as on final-8.
+No hold buffer was made faster: every endpoint had an input with room.
+The layout is final-9.
+
+Sign-off's run on final-9 (``make NUM_CORES=10 signoff-ofe_top`` at
+39992fa) timed every item within its limit; its slack check failed only on
+the two pending rows, under which nothing failed any more::
+
+  FAIL  slack        36 of 38 items passed, 3579 s
+          fail pending/setup/*: nothing fails under the pending row ofe_top:slack:setup/*: remove the row
+          fail pending/hold/*: nothing fails under the pending row ofe_top:slack:hold/*: remove the row
+  figures: period_ns=0.8138 setup_slack_ns=0.002802 hold_slack_ns=0.001814
+
+With the rows taken out of tb/pending (commit c4c71f4), ``signoff run
+--only slack`` on the same layout, in a clone of that commit whose build
+folder is the same build, read::
+
+  PASS  slack        36 of 36 items passed, 1468 s
+
+.. list-table:: Sign-off's timing checks, 5% OCV, typical-only SRAM views (estimates)
+   :header-rows: 1
+
+   * - Item
+     - final-8
+     - final-9
+   * - Setup, SS
+     - -2.3 ps, ``cfg_data[0]`` to ``commit_taken``; -1.5 ps, ``out_ready`` to ``u_out_fifo/staged[0]``
+     - +2.8 ps, ``cfg_data[29]`` to ``commit_ok``
+   * - Hold, functional mode, SS / TT / FF
+     - +1.8 / +6.5 / +1.8 ps
+     - +5.1 / +6.5 / +1.8 ps
+   * - Hold, shift mode, SS / TT / FF
+     - -10.2 / -0.7 / +1.8 ps
+     - +5.1 / +6.5 / +1.8 ps
+
+The worst hold paths are no longer port paths: ring 7's ``pack_low[180]``
+to the FFT's stage 10 at SS, and paths from the FFT input's registers at TT and FF.
+Flat timing (the project's check, ``make checks-ofe_top``) reads setup
+-20.3 ps at SS on 20 endpoints (final-8: -25.4 ps on 21) and hold +5.1 ps
+at SS and +1.8 ps at FF; the core_clk tree is unchanged.

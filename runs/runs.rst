@@ -440,6 +440,26 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - not recorded
+   * - top-eco-6 trial
+     - 39992fa (the step's timing, before the commit's last edits to its comments and to the moved buffer's early delay)
+     - ofe_top
+     - the insertion step's timing by hand in a scratch variant of the clean clone's build, on route-7 with top-eco-3's 258 swaps, cut off before legalization: 5 clones, 1 moved buffer, 17 delay cells at the inputs nearest their endpoints, each carrying the wire delay that its input lost; session setup 5.0 ps and hold 5.0 ps at worst (runs/ofe_top_eco.rst)
+     - +5.0 (the step's session)
+     - 0 (the step's session)
+     - +5.0 (the step's session, both modes through the shift-mode targets)
+     - not run
+     - not run
+     - not recorded
+   * - final-9
+     - 39992fa
+     - ofe_top
+     - make NUM_CORES=12 final-ofe_top and NUM_CORES=10 signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 17 delay cells) and its detailed route (139, 7, 8, 0 router markers in 44 min), fill, GDS; whole sign-off run: SIGNOFF FAIL, 27 passed, slack failed only on its two pending rows (every timing item met), size open; signoff run --only slack at c4c71f4 with the rows out: PASS, 36 of 36 (runs/ofe_top_eco.rst)
+     - +2.8 (sign-off)
+     - 0 (sign-off)
+     - sign-off: +5.1 at SS, +6.5 at TT, +1.8 at FF in both modes
+     - 0
+     - 0 router violations; sign-off drc passed
+     - 24,168 (196,178 cells, SLVT 11.3%)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

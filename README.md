@@ -15,7 +15,7 @@ The picture is the signed-off partition (run eco-2). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-11), and after
-routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-8,
+routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-9,
 drawn by `make image-routed-ofe_top`).
 
 The partition `ofe_antenna` is signed off: its whole sign-off run on
@@ -25,66 +25,74 @@ SIGNOFF PASS with 26 checks passed, setup +15.9 ps and hold +2.9 ps, and
 the make signoff run below rebuilt it with the same result. The top is not
 signed off.
 
-The top's current layout is final-8, made by `make NUM_CORES=12
-final-ofe_top` at commit b528480 in the clean clone's build of final-7
-(runs/ofe_top_eco.rst, top-eco-5): every stage up to the route was kept
-(route-7, the clone's `make signoff` at db17377 and a311bea), and the ECO
-stage ran its threshold-voltage swaps (top-eco-3, 258 swaps, SLVT share
-11.3%), then its shift-mode list and its insertion step: 5 driver clones
-for the far pins behind the clock-slew and slew misses, one input buffer
-moved 63.8 um to its port (`cfg_data[1]`) and 21 delay cells for hold in
-both modes. Before its detailed route the step takes the clock tree's
-non-default rules off the routed nets, since all 767 spacing markers that
-the router had read there on the routed top lay on those nets; the route
-then went to 0 markers in four passes (38 minutes), and the final stage
+The top's current layout is final-9, made by `make NUM_CORES=12
+final-ofe_top` at commit 39992fa in the clean clone's build of final-7 and
+final-8 (runs/ofe_top_eco.rst, top-eco-6): every stage up to the route was
+kept (route-7), and the ECO stage ran its threshold-voltage swaps
+(top-eco-3, 258 swaps, SLVT share 11.3%), then its shift-mode list and its
+insertion step: 5 driver clones for the far pins behind the clock-slew and
+slew misses, one input buffer moved 63.8 um to its port (`cfg_data[1]`) and
+17 delay cells for hold in both modes, each at the input nearest its
+endpoint that has the setup slack for it, and each timed with the wire
+delay that its input lost when it went in. Before its detailed route the
+step takes the clock tree's non-default rules off the routed nets; the
+route went to 0 markers in four passes (44 minutes), and the final stage
 wrote the GDS.
 
-The top's sign-off run on final-8 (`make NUM_CORES=12 signoff-ofe_top` in
-the same build, at b528480) passed 25 checks, DRC, LVS, equivalence, rtl,
+The top's sign-off run on final-9 (`make NUM_CORES=10 signoff-ofe_top` in
+the same build, at 39992fa) passed 27 checks, DRC, LVS, equivalence, rtl,
 gate-level simulation, mutants, coverage, crossings, power, grid, IR drop
-(1.57% on VDD, 1.90% on VSS), macros and routing among them, and failed
-clocks and electrical only on their pending rows, under which nothing
-failed any more: slew is met at every corner (0.3105 ns at SS at most
-against 0.32 ns) and clock slew is 49.9 ps at TT against 60 ps. With the
-two rows taken out of tb/pending, `signoff run --only clocks,electrical`
-on the same layout passed both, and a second whole sign-off run on it at
-commit edd7805 (`signoff run signoff/ofe_top.toml -j 12` in a clone of
-that commit whose build folder is the same build) ended in SIGNOFF OPEN
-with 27 checks passed and size and slack open. Setup misses by 2.3 ps at SS on 2
-endpoints (`cfg_data[0]` to the configuration decoder, `out_ready` to the
-output FIFO, each through one of the step's delay cells, whose own timing
-read 14.4 and 5.8 ps there), hold is met at every corner in the functional
-mode (+1.8 ps at SS and FF) and misses by 10.2 ps at SS on 3 endpoints and
-0.7 ps at TT on 1 in the shift mode, all configuration port paths; size
-stays open. So the top is not signed off. The clones lay outside the
-workspace with no lock folder beside them, so their sign-off runs had no
-lock to compare (lock not applicable); CI compares the
-same files with `signoff lock` at every landing.
+(1.57% on VDD, 1.90% on VSS), electrical (slew 0.3105 ns at SS at most),
+clocks (clock slew 49.9 ps at TT), macros and routing among them, and
+ended in SIGNOFF FAIL (failed: slack; open: size). Its timing met every item: setup +2.8 ps at SS (`cfg_data[29]` to the
+configuration decoder's `commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and
++1.8 ps at FF, in the functional and the shift mode alike (final-8: setup
+-2.3 ps on 2 endpoints, shift-mode hold -10.2 ps at SS on 3). The slack
+check still failed, on its two pending rows alone, under which nothing
+failed any more; with the rows taken out of tb/pending (commit c4c71f4),
+`signoff run --only slack` on the same layout, in a clone of that commit
+whose build folder is the same build, read PASS slack with 36 of 36
+items; no whole run was made after it. Size stays open
+(110,410 cells against 57,000), so the top is not signed off. The clones
+lay outside the workspace with no lock folder beside them, so their
+sign-off runs had no lock to compare (lock not applicable); CI compares
+the same files with `signoff lock` at every landing.
 
-The project's checks of final-8 (`make checks-ofe_top` in the same build):
+The project's checks of final-9 (`make checks-ofe_top` in the same build):
 scan shift through all 24 chains (53,020 flops), the Gray buses at SS and
-FF and the channels (6.02 um) pass. Flat timing of both levels, which joins
-the top's and the partitions' parasitics of the nets across the partitions'
-pins, reads setup -25.4 ps at SS (TNS -205.6 ps on 21 endpoints) and hold
-+5.1 ps at SS and +1.5 ps at FF, and core_clk at 674.7 to 815.4 ps at SS
-(140.7 ps of skew) and 403.4 to 510.5 ps at FF (107.1 ps), so it fails on
-setup and the core_clk tree. On the partitions' outputs it runs about 18 ps
-later than sign-off, whose partition views were characterized with a sharp
-clock edge (runs/ofe_top_views_slew.rst).
+FF, the SLVT share (11.4%) and the channels (6.02 um) pass. Flat timing of
+both levels, which joins the top's and the partitions' parasitics of the
+nets across the partitions' pins, reads setup -20.3 ps at SS (TNS
+-215.6 ps on 20 endpoints) and hold +5.1 ps at SS and +1.8 ps at FF, and
+core_clk at 674.7 to 815.4 ps at SS (140.7 ps of skew) and 403.4 to
+510.5 ps at FF (107.1 ps), so it fails on setup and the core_clk tree. On
+the partitions' outputs it runs about 18 ps later than sign-off, whose
+partition views were characterized with a sharp clock edge
+(runs/ofe_top_views_slew.rst).
 
-The configuration decoder's misses share one cause: its 33 input pins
-are spread over 88 um of the north edge, so the farthest bit's wire to the
-decoder is 72 um and the nearest 10 um, and each of its registers has a
-window of only 3 to 10 ps between functional setup and shift-mode hold.
-A trial with those pins about 1 um apart above the decoder, in the frozen
-order, rebuilt the top from its floorplan (cts-8, runs/runs.rst): the clock
-tree's latest sinks, registers of the FFT input, came at 916.3 ps instead
-of 777.0 ps (not traced further), and the clock stage ended at
-setup -41.9 ps and hold -8.3 ps against route-7's -3.2 and +1.4 ps, so the
-trial was stopped there and the pin order file is unchanged.
+The configuration decoder's registers have a window of only 4 to 14 ps
+between functional setup and shift-mode hold (route-7 with top-eco-3's
+swaps, in the ECO stage's timing): its 33 input pins are
+spread over 88 um of the north edge, and each of `commit_ok`, `clear_ok`
+and `layout_ok` is reached in a few gates from twenty or more of them.
+final-9 meets both with one delay cell at or next to each register, where
+final-8's cells at the ports' buffers had slowed the other registers'
+paths. A trial with those pins about 1 um apart above the decoder, in the
+frozen order, rebuilt the top from its floorplan (cts-8, runs/runs.rst):
+the clock tree's latest sinks, registers of the FFT input, came at
+916.3 ps instead of 777.0 ps (not traced further), and the clock stage
+ended at setup -41.9 ps and hold -8.3 ps against route-7's -3.2 and
++1.4 ps, so the trial was stopped there and the pin order file is
+unchanged.
+
+final-8 (commit b528480, the insertion step with its cells at the ports'
+buffers) was the layout before: SIGNOFF OPEN with 27 checks passed in its
+second run, setup -2.3 ps at SS on 2 endpoints through two of the step's
+delay cells, whose own timing had read 14.4 and 5.8 ps there, and
+shift-mode hold -10.2 ps at SS on 3 configuration port paths.
 
 final-7 (commit c133d69, the clone's `make signoff`, top-eco-3's swaps
-only) was the layout before: SIGNOFF OPEN with 25 checks passed, setup
+only) was the one before it: SIGNOFF OPEN with 25 checks passed, setup
 -1.4 ps, functional hold -0.7 ps at TT and -4.0 ps at FF, shift-mode hold
 -11.9 / -8.3 / -8.3 ps, 9 pins over the slew limit at FF and clock slew
 73.2 ps. Two earlier tries of the insertion step (top-eco-4 and
@@ -113,12 +121,12 @@ and is an estimate.
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off runs on final-8 | met |
-| Bench run time | under 40 s in Verilator | 48 s in all (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-8 | open: 37 to 54 s in the last runs |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off run on final-9 | met |
+| Bench run time | under 40 s in Verilator | 42 s in all (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-9 | open: 37 to 54 s in the last runs |
 | Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3, final-4 and final-6 to final-8 | open, in tb/pending |
+| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | eco-2 | met |
 | Partition hold, routed, every corner, both modes | 0 ps | +2.9 ps (sign-off) | eco-2 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
@@ -127,22 +135,22 @@ and is an estimate.
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
-| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-8: setup -2.3 ps at SS (2 endpoints, both through a delay cell of the ECO's insertion step), hold met at every corner in the functional mode (+1.8 ps at SS and FF), -10.2 ps at SS (3) and -0.7 ps at TT (1) in the shift mode on configuration port paths; final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-8, final-7, final-4 | open, in tb/pending |
-| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-8: setup -25.4 ps at SS (TNS -205.6 ps, 21 endpoints), hold +5.1 ps at SS and +1.5 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst); final-7: setup -25.4 ps, hold -12.9 ps at FF | final-8 | open, in tb/pending |
-| Clock slew | 60 ps | 49.9 ps at TT, 0 of 22,748 clock pins over (final-7: 73.2 ps on 12) | final-8 | met |
-| Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-8 | met |
+| Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
+| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
+| Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
+| Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
-| SLVT share | at most 28% of cells | 17.2% partition, 11.4% top (own check; 11.3% in the ECO stage's count) | eco-2, final-8 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF | final-8 (as final-6 and final-7) | open, in tb/pending |
+| SLVT share | at most 28% of cells | 17.2% partition, 11.4% top (own check; 11.3% in the ECO stage's count) | eco-2, final-9 | met |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF | final-9 (as final-6 to final-8) | open, in tb/pending |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
-| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-8 | met |
-| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-8 | met |
+| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-9 | met |
+| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-9 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-8 (also final-6 and final-7) | met |
-| DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2), make signoff-ofe_top at b528480 (final-8) | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2), make checks-ofe_top at b528480 (final-8) | met |
-| Channels between partitions | at most 10 um | 6.02 um | final-8 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-8: SIGNOFF OPEN, 27 checks passed, size and slack open (the first run at b528480 failed clocks and electrical only on their pending rows, which had nothing left under them and were taken out; final-7: SIGNOFF OPEN, size, slack, clocks and electrical open) | make signoff at c133d69, eco-2, sign-off runs at b528480 and edd7805 | partition met, top open |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-9 (also final-6 to final-8) | met |
+| DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2), make signoff-ofe_top at 39992fa (final-9) | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2), make checks-ofe_top at 39992fa (final-9) | met |
+| Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-9: SIGNOFF FAIL with 27 checks passed, failed slack only on its two pending rows (nothing failed under them; every timing item met) and open size; with the rows out, `signoff run --only slack` PASS (36 of 36); a whole run after that was not made, so the top's verdict stands as open on size | make signoff at c133d69, eco-2, sign-off runs at 39992fa and c4c71f4 | partition met, top open |
 
 ## Closed and open
 
@@ -156,31 +164,30 @@ a shift-mode hold repair, detailed routing and a hold ECO, signed off with
 SIGNOFF PASS (eco-2, and again in the make signoff run); the top to GDS on
 the signed-off partition, with an ECO stage on the routed database that
 swaps threshold voltages and then clones drivers, moves an input buffer
-and adds delay cells, with an incremental route that finishes clean
-(final-8, SIGNOFF OPEN with 27 checks passed); one `make signoff` from a clean clone that rebuilt both levels
-to GDS and ran both sign-off runs and the project's checks (final-7), and
-the ECO and final stages and the top's sign-off run again on that build
-(final-8), in which DRC, LVS, equivalence, rtl, gate-level simulation,
-crossings, power, grid, IR drop, macros, routing, levels, clocks (clock
-slew 49.9 ps) and electrical (slew 0.3105 ns at most) pass at the top; the
+and adds delay cells at the inputs nearest their endpoints, with an
+incremental route that finishes clean (final-9); one `make signoff` from a
+clean clone that rebuilt both levels to GDS and ran both sign-off runs and
+the project's checks (final-7), and the ECO and final stages and the top's
+sign-off run again on that build (final-8, final-9), in which setup and
+hold in both modes at every corner (slack, with its pending rows out),
+DRC, LVS, equivalence, rtl, gate-level simulation, crossings, power, grid,
+IR drop, macros, routing, clocks and electrical pass at the top; the
 project's own checks of the partition, of the RTL (four-state reset
 simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the top's setup (-2.3 ps at SS on 2 endpoints, each through one of
-the insertion step's delay cells, whose own timing read 14.4 and 5.8 ps of
-setup through them); the top's hold in the shift mode (-10.2 ps at SS on 3
-configuration port paths and -0.7 ps at TT on 1), whose registers have a
-window of 3 to 10 ps between functional setup and shift-mode hold because
-their 33 input pins are spread over 88 um (a trial with the pins together
-made the clock tree worse and was stopped at its clock stage); the core_clk
-tree's insertion (815 ps flat at SS against 600 ps) and skew (141 ps at SS
-against 100 ps); the partition views' clock-to-output arcs, characterized
-with a sharp clock edge, about 18 ps early at SS against flat timing
-(runs/ofe_top_views_slew.rst), and flat timing's setup (-25.4 ps at SS);
-the top's cell count; the bench's run time (37 to 54 s in the last runs
-against 40 s).
+Open: the top's cell count (110,410 against 57,000), the one item that
+keeps the top's sign-off open; the core_clk tree's insertion (815 ps flat
+at SS against 600 ps) and skew (141 ps at SS against 100 ps); the
+partition views' clock-to-output arcs, characterized with a sharp clock
+edge, about 18 ps early at SS against flat timing
+(runs/ofe_top_views_slew.rst), and flat timing's setup (-20.3 ps at SS);
+the bench's run time (37 to 54 s in the last runs against 40 s); the
+shortened 30 kHz subframe of the align run. The top's setup (+2.8 ps) and
+the decoder's hold in the shift mode are met with little room: a
+configuration register at the decoder's inputs would widen their window,
+at the cost of a rebuilt top.
 The pending list is [tb/pending](tb/pending).
 
 ## Tools
