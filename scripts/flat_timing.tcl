@@ -233,6 +233,7 @@ if { "slack" in $timing_reports } {
   puts [format "%-14s %10s %10s %8s %10s %7s" group setup_wns setup_tns failing hold_wns status]
   foreach group [lsort [sta::path_group_names]] {
     set figures {}
+    set failing_ends {}
     foreach side {max min} {
       set worst ""
       foreach path_end [find_timing_paths -path_delay $side -path_group [list $group] -group_path_count 1 -endpoint_path_count 1] {
@@ -249,6 +250,11 @@ if { "slack" in $timing_reports } {
         if { $slack < 0 } {
           set total [expr { $total + $slack }]
           incr failing
+          if { $failing <= 40 } {
+            lappend failing_ends [format "  %-5s %8.1f  %s  from %s" \
+              [expr { $side == "max" ? "setup" : "hold" }] $slack \
+              [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+          }
         }
       }
       lappend figures $worst $total $failing
@@ -265,6 +271,11 @@ if { "slack" in $timing_reports } {
     puts [format "%-14s %10s %10.1f %8d %10s %7s" $group \
       [expr { $setup_wns == "" ? "-" : [format %.1f $setup_wns] }] $setup_tns [expr { $setup_failing + $hold_failing }] \
       [expr { $hold_wns == "" ? "-" : [format %.1f $hold_wns] }] $status]
+
+    # list the failing endpoints, at most 40 a side
+    foreach line $failing_ends {
+      puts $line
+    }
   }
 }
 
