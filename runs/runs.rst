@@ -460,6 +460,66 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 router violations; sign-off drc passed
      - 24,168 (196,178 cells, SLVT 11.3%)
+   * - size-1
+     - b7664d2 with ABC_AREA=1 (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: ABC's area script in place of its speed script; sign-off's count 135,180 cells against 110,410 (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - size-2
+     - b7664d2 with the FFT's delay lines shifting through an inversion (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: alternate words of the flip-flop delay lines hold complemented data; sign-off's count 102,650 cells (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - size-3
+     - size-2 with the rings' packing registers likewise, complemented lanes kept in the ring SRAMs (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: sign-off's count 105,700 cells, the rings 2,194 cells larger than final-9's for the restore on the read side; testbench passed (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - size-4
+     - size-2 with the packing registers restored ahead of the SRAM write (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: sign-off's count 101,340 cells; testbench passed (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - size-5
+     - size-3's RTL with SYNTH_HIERARCHICAL=0 (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: flat synthesis; sign-off's count 93,473 cells, with 732 flip-flops that the design duplicates on purpose merged (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - size-6
+     - b7664d2 with SYNTH_HIERARCHICAL=0 (not committed)
+     - ofe_top
+     - synthesis in a scratch build, counted by signoff run --only size: flat synthesis of the unchanged RTL; sign-off's count 99,729 cells, 732 flip-flops merged as in size-5 (runs/ofe_top_size.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.
