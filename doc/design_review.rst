@@ -39,7 +39,9 @@ Plan review
        wait for it. The four later multipliers use constant tables in
        logic.
      - The first symbol after reset checked in every run, run resets.
-       Gate simulation from random and all-ones starts is not run yet.
+       Gate-level simulation of every run on the synthesized and the
+       routed netlist, from three random starts and from all ones, passes
+       (the top's whole sign-off run on final-9, commit b7664d2).
    * - R3
      - 16 entries per carrier cannot hold a subframe of CP and phase
        values (28 or 56 symbols).
@@ -56,7 +58,8 @@ Plan review
      - The project's own model of every macro type, with the
        read-during-write result stated in the interface document.
      - Run config rewrites all-ones queue entries with values of fewer
-       ones. Gate simulation from all ones is not run yet.
+       ones. Gate-level simulation from all ones passes on both netlists
+       (the same sign-off run).
    * - R5
      - A lane reset alone clears the Gray write pointer from 6 to 0, and
        the core side sees 10 entries or reads one twice.
@@ -90,7 +93,9 @@ Plan review
        scan_clk.
      - Sign-off timing in shift mode and the scan shift simulation. Both
        pass on the routed partition (run route-2 with its hold ECO, which
-       the shift mode called for); the top's are not run yet.
+       the shift mode called for) and on the routed top (final-9: shift
+       mode setup and hold met at every corner, hold +5.1 ps at SS; scan
+       shift through all 24 chains by make checks-ofe_top at 39992fa).
    * - R9
      - The locked cell figures are twice the planned sizes.
      - High, as raised
@@ -112,8 +117,16 @@ Plan review
        that the requirements assume, and drop the views' own power tables
        in run-time copies if both are counted.
      - The first sign-off run with power and IR at each level. The
-       partition holds no macro, and its power and IR passed; the top's
-       run, which holds all 44 macros, is not made yet.
+       partition holds no macro, and its power and IR passed. In the top's
+       whole sign-off run on final-9 (commit b7664d2), ``macro_power_mw``
+       reads 237.5 mW of 305.8 mW on the workload at TT (estimates),
+       against the requirements' 56 mW. The power check's table per
+       instance gives the 44 fake SRAM views 161.1 mW (3.4 to 6.8 mW each)
+       and the partitions' views none; the difference between the two
+       figures was not traced. The IR check reads the same workload power,
+       so its 1.57% and 1.90% rest on the views' larger figures. Whether
+       the tool counts the views' energy twice was not read, and no copies
+       without power tables were made.
 
 Second reading
 --------------

@@ -453,7 +453,7 @@ typical-only views, so every top-level figure is an estimate.
    * - final-9
      - 39992fa
      - ofe_top
-     - make NUM_CORES=12 final-ofe_top and NUM_CORES=10 signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 17 delay cells) and its detailed route (139, 7, 8, 0 router markers in 44 min), fill, GDS; whole sign-off run: SIGNOFF FAIL, 27 passed, slack failed only on its two pending rows (every timing item met), size open; signoff run --only slack at c4c71f4 with the rows out: PASS, 36 of 36 (runs/ofe_top_eco.rst)
+     - make NUM_CORES=12 final-ofe_top and NUM_CORES=10 signoff-ofe_top in the clean clone's build on route-7: top-eco-3's 258 swaps, then the insertion step (5 clones, 1 moved buffer, 17 delay cells) and its detailed route (139, 7, 8, 0 router markers in 44 min), fill, GDS; whole sign-off run: SIGNOFF FAIL, 27 passed, slack failed only on its two pending rows (every timing item met), size open; signoff run --only slack at c4c71f4 with the rows out: PASS, 36 of 36; whole run at b7664d2: SIGNOFF OPEN, 28 passed, size open (runs/ofe_top_eco.rst)
      - +2.8 (sign-off)
      - 0 (sign-off)
      - sign-off: +5.1 at SS, +6.5 at TT, +1.8 at FF in both modes

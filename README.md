@@ -52,8 +52,16 @@ check still failed, on its two pending rows alone, under which nothing
 failed any more; with the rows taken out of tb/pending (commit c4c71f4),
 `signoff run --only slack` on the same layout, in a clone of that commit
 whose build folder is the same build, read PASS slack with 36 of 36
-items; no whole run was made after it. Size stays open
-(110,410 cells against 57,000), so the top is not signed off. The clones
+items. A whole run at commit b7664d2 on the same layout, from a clone of
+that commit whose build folder is the same build (`signoff run
+signoff/ofe_top.toml -j 8`), then read SIGNOFF OPEN with 28 checks passed
+and size the one open item. Size stays open (110,410 cells against
+57,000), so the top is not signed off. Six synthesis trials of other
+mappings and of the shift registers' storage (runs/ofe_top_size.rst)
+reached 93,473 cells at best, and the five twiddle multipliers alone are
+41,985, so the ceiling would take an FFT with fewer general multipliers,
+which changes the plan's bit-exact FFT; none of the trials was taken into
+the design. The clones
 lay outside the workspace with no lock folder beside them, so their
 sign-off runs had no lock to compare (lock not applicable); CI compares
 the same files with `signoff lock` at every landing.
@@ -68,7 +76,17 @@ core_clk at 674.7 to 815.4 ps at SS (140.7 ps of skew) and 403.4 to
 510.5 ps at FF (107.1 ps), so it fails on setup and the core_clk tree. On
 the partitions' outputs it runs about 18 ps later than sign-off, whose
 partition views were characterized with a sharp clock edge
-(runs/ofe_top_views_slew.rst).
+(runs/ofe_top_views_slew.rst). Of its 20 setup endpoints, 12 are port
+paths from `cfg_data` and `out_ready`: their budgets refer to the register
+nearest the mean clock arrival, which with the partitions' 27,624
+registers in it lies 24.3 ps later than the top's own, while sign-off
+leaves the partitions out. The other 8 are the rings' `pack_high` clock
+gate enables fed from partition outputs (-12.4 to -0.5 ps). The core_clk
+tree is balanced to its latest natural sinks, the FFT's widest gated
+groups (777.0 ps at the clock stage behind seven levels of BUFx24), and
+the partitions are padded by 188 to 380 ps to meet them. Both need a
+rebuilt tree and views characterized with the feed's clock slew, not an
+ECO on the routed database (runs/ofe_top_flat_9.rst).
 
 The configuration decoder's registers have a window of only 4 to 14 ps
 between functional setup and shift-mode hold (route-7 with top-eco-3's
@@ -122,11 +140,11 @@ and is an estimate.
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
 | Bench on RTL | every run passes | 21 of 21 items | sign-off run on final-9 | met |
-| Bench run time | under 40 s in Verilator | 42 s in all (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off on final-9 | open: 37 to 54 s in the last runs |
+| Bench run time | under 40 s in Verilator | 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off runs on final-9 | open: 37 to 54 s in the last runs |
 | Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside | sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
+| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | eco-2 | met |
 | Partition hold, routed, every corner, both modes | 0 ps | +2.9 ps (sign-off) | eco-2 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
@@ -136,12 +154,12 @@ and is an estimate.
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
-| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
+| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
 | Partition utilization | 58% | 57.4% routed | route-3 | met |
 | SLVT share | at most 28% of cells | 17.2% partition, 11.4% top (own check; 11.3% in the ECO stage's count) | eco-2, final-9 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF | final-9 (as final-6 to final-8) | open, in tb/pending |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF; balanced to the FFT's widest gated groups, partitions padded by 188 to 380 ps (runs/ofe_top_flat_9.rst) | final-9 (as final-6 to final-8) | open, in tb/pending |
 | core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
 | Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-9 | met |
 | Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-9 | met |
@@ -150,7 +168,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2), make signoff-ofe_top at 39992fa (final-9) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2), make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-9: SIGNOFF FAIL with 27 checks passed, failed slack only on its two pending rows (nothing failed under them; every timing item met) and open size; with the rows out, `signoff run --only slack` PASS (36 of 36); a whole run after that was not made, so the top's verdict stands as open on size | make signoff at c133d69, eco-2, sign-off runs at 39992fa and c4c71f4 | partition met, top open |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 (the run at 39992fa read SIGNOFF FAIL with 27 passed, slack failing only on its two stale pending rows) | make signoff at c133d69, eco-2, sign-off runs at 39992fa and b7664d2 | partition met, top open on size |
 
 ## Closed and open
 
@@ -178,8 +196,11 @@ chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
 Open: the top's cell count (110,410 against 57,000), the one item that
-keeps the top's sign-off open; the core_clk tree's insertion (815 ps flat
-at SS against 600 ps) and skew (141 ps at SS against 100 ps); the
+keeps the top's sign-off open (SIGNOFF OPEN, 28 passed, in the whole run
+at b7664d2), which no mapping or storage change tried reaches
+(runs/ofe_top_size.rst); the core_clk tree's insertion (815 ps flat
+at SS against 600 ps) and skew (141 ps at SS against 100 ps), which needs
+a rebuilt tree (runs/ofe_top_flat_9.rst); the
 partition views' clock-to-output arcs, characterized with a sharp clock
 edge, about 18 ps early at SS against flat timing
 (runs/ofe_top_views_slew.rst), and flat timing's setup (-20.3 ps at SS);
