@@ -79,6 +79,15 @@ wrapper: ``ofe_sram_256x256``, ``ofe_sram_256x64``, ``ofe_sram_128x64``,
 ``ofe_regfile_64x64``, ``ofe_regfile_32x46``, ``ofe_clock_gate``,
 ``ofe_clock_mux``, ``ofe_sync`` and ``ofe_reset_sync``.
 
+The partition counts 19,134 cells at synthesis, with ``DESKEW_DEPTH`` at
+48. The top counts 110,410 cells of its own at synthesis in sign-off's
+count, buffers and ties aside, where the plan first expected 25,000 to
+30,000. Counted by unit, the five twiddle multipliers take 41,985, the
+twelve FFT stages 30,423 (the flip-flop delay lines 15,826 of these), the
+eight rings 22,896 and the other units 15,147, 110,451 in all
+(runs/ofe_top_size.rst). The sign-off ceiling for the top is 57,000 cells,
+1.5 times a planned 38,000, and the design does not meet it.
+
 Rates
 -----
 
