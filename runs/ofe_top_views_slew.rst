@@ -43,3 +43,20 @@ views characterized with that feed's slew at ``core_clk``. Neither was run
 in this pass, and setting ``set_input_transition`` on ``core_clk`` in a
 partition session that keeps the SDC's driving cell changed nothing, so the
 views' script would have to drop the driver and set the transition.
+
+Trial with the feed's slew
+--------------------------
+
+The views' script already drops the port drivers, so a scratch copy of it
+that also sets a 60 ps input transition on ``core_clk`` was run on the
+signed-off partition (slow corner, written beside the build's views and not
+used by any stage). The view's ``ring_first`` rise arc grows by 14.8 ps at
+every load::
+
+  sharp edge (stage's view):  315.2  319.2  326.5  340.6  368.6  424.4  535.9 ps
+  60 ps at core_clk:          330.0  334.0  341.3  355.4  383.4  439.2  550.7 ps
+
+The flat session read the same output 17.8 ps later than the view with the
+late derate in, or about 17 ps without it, so views written this way take
+up most of the gap. They change an input of every stage of the top, so they
+wait for its next rebuild.
