@@ -658,3 +658,58 @@ to the FFT's stage 10 at SS, and paths from the FFT input's registers at TT and 
 Flat timing (the project's check, ``make checks-ofe_top``) reads setup
 -20.3 ps at SS on 20 endpoints (final-8: -25.4 ps on 21) and hold +5.1 ps
 at SS and +1.8 ps at FF; the core_clk tree is unchanged.
+
+top-eco-7 trial: partition outputs timed late in the ECO
+--------------------------------------------------------
+
+Flat timing of final-9 failed on 8 ring ``pack_high`` clock gate enables
+fed from partition outputs (-12.4 to -0.5 ps at SS), which sign-off passes
+because the partition views miss the clock slew at ``core_clk``
+(runs/ofe_top_views_slew.rst). In a scratch copy of the ECO's two timing
+scripts, the sessions that swap and insert derate the partitions by 10%
+late in place of 5%, about the 17 ps that the views miss. The ECO and final
+stages' commands were run by hand in a variant of the clean clone's build
+(top-eco-7), on route-7 as before, with 12 threads. The script change is
+not committed.
+
+The swaps grew from 258 to 287. Of the 25 instances that only this run
+swapped, 16 are clock cells on the partitions' feeds, which clocks those
+partitions earlier, and 9 lie on the enable paths. The insertion step added
+17 delay cells, 5 clones and one moved input buffer, as many as on final-9,
+and its route went to 0 markers in the same four passes (139, 7, 8, 0)::
+
+  ECO: worst setup -76.1 -> -2.6 ps, worst hold -28.0 -> -3.2 ps
+  ECO insert:   slow setup     6.1 ps, hold     5.1 ps
+  ECO insert:   fast setup   146.8 ps, hold     5.0 ps
+  ECO insert:   typ  setup    98.8 ps, hold     6.5 ps
+
+``signoff run --only slack,clocks,electrical`` on the result, and flat
+timing from that run's extraction:
+
+.. list-table:: Setup and hold, 5% OCV, typical-only SRAM views (estimates)
+   :header-rows: 1
+
+   * - Item
+     - final-9
+     - top-eco-7 trial
+   * - Sign-off setup, SS
+     - +2.8 ps, ``cfg_data[29]`` to ``commit_ok``
+     - +5.3 ps, the same path
+   * - Sign-off hold, SS / TT / FF, both modes
+     - +5.1 / +6.5 / +1.8 ps
+     - +5.1 / +6.5 / +1.8 ps
+   * - Flat setup, SS
+     - -20.3 ps on 20 endpoints (12 port paths, 8 ring enables)
+     - -11.9 ps on 7 endpoints (port paths only)
+   * - Flat hold, SS / FF
+     - +5.1 / +1.8 ps
+     - +5.1 / +1.8 ps
+   * - core_clk tree, flat, SS / FF
+     - 674.7 to 815.4 ps / 403.4 to 510.5 ps
+     - 674.7 to 815.4 ps / 397.5 to 510.5 ps
+
+The ring enables pass flat. The port paths gain 8.4 ps flat as well,
+because the partitions' earlier clocks move the flat session's mean clock
+arrival, to which those ports' budgets refer. The skew at FF grows from
+107.1 to 112.9 ps. A whole sign-off run on the result was started and had
+not finished when this record was written, so the layout stays final-9.

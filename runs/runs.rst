@@ -460,6 +460,16 @@ typical-only views, so every top-level figure is an estimate.
      - 0
      - 0 router violations; sign-off drc passed
      - 24,168 (196,178 cells, SLVT 11.3%)
+   * - top-eco-7 trial
+     - 6c63cc0 with the partitions derated 10% late in the ECO's swap and insertion sessions (not committed)
+     - ofe_top
+     - the ECO and final stages' commands by hand in a variant of the clean clone's build on route-7, 12 threads: 287 swaps, 17 delay cells, 5 clones, 1 moved buffer, route 139, 7, 8, 0 markers; signoff run --only slack,clocks,electrical: setup +5.3 ps at SS, hold +5.1 / +6.5 / +1.8 ps in both modes; flat timing setup -11.9 ps on 7 port endpoints (final-9: -20.3 ps on 20), the 8 ring enables pass; whole sign-off run started, not finished at the record (runs/ofe_top_eco.rst)
+     - +5.3 (sign-off)
+     - 0 (sign-off)
+     - sign-off: +5.1 at SS, +6.5 at TT, +1.8 at FF in both modes
+     - 0
+     - 0 router violations; sign-off drc not run
+     - not recorded
    * - size-1
      - b7664d2 with ABC_AREA=1 (not committed)
      - ofe_top

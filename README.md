@@ -86,7 +86,12 @@ tree is balanced to its latest natural sinks, the FFT's widest gated
 groups (777.0 ps at the clock stage behind seven levels of BUFx24), and
 the partitions are padded by 188 to 380 ps to meet them. Both need a
 rebuilt tree and views characterized with the feed's clock slew, not an
-ECO on the routed database (runs/ofe_top_flat_9.rst).
+ECO on the routed database (runs/ofe_top_flat_9.rst). A trial of the ECO
+stage that times the partitions' outputs 10% late instead of 5% (top-eco-7,
+runs/ofe_top_eco.rst, script change not committed) repaired the ring
+enables: sign-off's timing read setup +5.3 ps at SS and the same hold, and
+flat timing setup -11.9 ps on 7 port paths alone. Its whole sign-off run
+had not finished when this was written, so the layout stays final-9.
 
 The configuration decoder's registers have a window of only 4 to 14 ps
 between functional setup and shift-mode hold (route-7 with top-eco-3's
