@@ -288,10 +288,13 @@ reserved bit set is ignored and sets flag 0.
 
 Numerology and layout words write a staged copy of the settings. A commit
 checks the staged copy and, if it is consistent, makes it active at the next
-frame start, in every unit at once. A commit with two carriers and a
+frame start, in every unit at once. An antenna that a new enable mask
+disables gives no symbol of the frame that starts then, and one that it
+enables joins at a later frame start. A commit with two carriers and a
 4,096-point carrier, or with no antenna enabled, is rejected: the staged
-copy is kept, the active settings stay, and flag 6 is set. An accepted
-commit takes a copy of the staged settings, so staged words written after
+copy is kept, the active settings stay, and flag 6 is set. A rejected
+commit leaves an accepted one that waits for its frame start in place. An
+accepted commit takes a copy of the staged settings, so staged words written after
 it wait for the next commit. Staged settings can be written again at
 any time, and a later commit wins.
 
@@ -403,9 +406,12 @@ Status outputs
    * - 3
      - A carrier 1 symbol had no phase entry
    * - 4
-     - A symbol was dropped (also counted in ``cfg_drop_count``)
+     - A symbol was dropped (also counted in ``cfg_drop_count``). A symbol
+       cut short by the next marker or abandoned on a loss of alignment is
+       not counted, unless its ring had already dropped it.
    * - 5
-     - An enabled antenna lost alignment, or was left out of a frame start
+     - An enabled antenna lost alignment, or was left out of a frame
+       start. A commit that disables an aligned antenna sets no flag.
    * - 6
      - A commit was rejected
    * - 7
@@ -590,11 +596,20 @@ until both sides have seen the reset, so a pointer never moves by more
 than one Gray step. The core reset reaches every partition through a
 pipeline of equal depth, so all partitions leave reset in the same cycle.
 
+The lane clocks of antennas without a lane must still run through every
+core reset, as must the clock of a PHY lane that is not yet locked.
+Another lane clock will do. A lane side that was never clocked through the
+reset keeps stale entries, which the core side reads after the reset as a
+frame start from nothing.
+
 A transfer in the first cycle after a reset ends is handled like any other.
+The core reset acts 5 or 6 core cycles after ``core_rst_n`` falls, through
+the same synchronizer and pipeline. Until then every port works as before,
+and a configuration word taken then is lost with the settings.
 ``cfg_ready`` rises in the first cycle after the core reset has passed the
 reset synchronizer and pipeline (at most 6 core cycles after
 ``core_rst_n`` rises), and a configuration word in that cycle is taken. A
 lane sample in one of the first 3 lane cycles after ``laneN_rst_n`` rises,
-or in one of the first 4 lane cycles after the core reset ends, may be
-ignored. Every later sample is taken. An ignored sample is never taken in
-part.
+or in one of the first 4 lane cycles after ``core_rst_n`` rises, may be
+ignored. An ignored sample is never taken in part, and every sample after
+the first one taken is taken.
