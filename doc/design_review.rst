@@ -4,7 +4,8 @@ Design review
 The architecture plan was reviewed against the requirements before any
 design work, by reading concrete cases through it step by step. A second
 reading found six more cases, and the unit and top-level benches four more
-(S7 to S10). Each row gives the failing case, its
+(S7 to S10), and two more came from alignment cases after a lane reset
+(S11 and S12). Each row gives the failing case, its
 severity, the fix in the specification or the reason for none, and the
 bench run or implementation run that covers it. Bench runs are named by
 their plusargs in the top's design file.
@@ -200,8 +201,9 @@ Second reading
        timeout, adding about 40 entries to the others' latency at each
        frame until they overflowed.
      - High
-     - The window also closes when an aligned antenna holds
-       DESKEW_DEPTH - 4 entries.
+     - The window also closes when any holding antenna holds
+       DESKEW_DEPTH - 7 entries, and the trim reads the wait back out of
+       symbol 0's prefix after the frame start.
      - Run silence.
    * - S9
      - An aligned antenna found its next marker only on a tick, so the
@@ -218,6 +220,27 @@ Second reading
      - Medium
      - Such a commit is rejected with flag 6.
      - Not covered by a run yet.
+   * - S11
+     - An antenna ahead of the others that missed a frame start was never
+       taken again. The wait for it had raised the others' latency to
+       DESKEW_DEPTH - 4 entries for good, so it overflowed in Hold before
+       their markers reached the heads of their buffers.
+     - High
+     - After every frame start the participants read their surplus out of
+       symbol 0's prefix in extra ticks, so the latest one comes back to 4
+       or 5 entries.
+     - The alignment bench (scripts/align_sim.py) at DESKEW_DEPTH 16 and
+       48, leads of 7 to 40 lane cycles after a lane reset and at bring-up.
+   * - S12
+     - A lane that came back beyond the tolerance was taken while aligned
+       antennas held their markers, and the frame start's wait for it
+       overflowed them.
+     - High
+     - The window closes as soon as any holding antenna has held its
+       marker for the tolerance, DESKEW_DEPTH - 7 entries, so a later
+       marker is left out and the wait for readiness stays within the
+       release margin.
+     - The alignment bench at DESKEW_DEPTH 16 and 48.
 
 Implementation changes
 ----------------------

@@ -43,9 +43,9 @@ Bring-up sequence
 
 Disable antennas that have no lane in the layout word, because an enabled
 antenna that never delivers a marker raises flag 5 at every frame start and
-raises the deskew latency of the others to DESKEW_DEPTH - 4 entries. Their
-lane clocks must still run through every core reset, as must the clock of a
-PHY lane that is not yet locked. Another lane clock will do.
+makes every window wait the whole skew tolerance. Their lane clocks must
+still run through every core reset, as must the clock of a PHY lane that is
+not yet locked. Another lane clock will do.
 
 Output stream
 -------------

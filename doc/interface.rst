@@ -179,7 +179,8 @@ that ends in a carrier number exists for carriers 0 and 1.
      - Lane stream, as at the top
    * - ``align_tick``
      - in
-     - Common sample tick, one cycle in ten
+     - Common sample tick, one cycle in ten, and one more halfway between
+       two ticks while the latency is trimmed
    * - ``align_frame_start``
      - in
      - Frame start, on a tick
@@ -194,10 +195,10 @@ that ends in a carrier number exists for carriers 0 and 1.
      - The deskew buffer holds a frame marker at its head
    * - ``align_ready``
      - out
-     - Holding, with at least 4 entries
+     - Holding, with at least 4 entries, or reading, with at least 5
    * - ``align_deep``
      - out
-     - Holding, with at least DESKEW_DEPTH - 4 entries
+     - Holding, with at least DESKEW_DEPTH - 7 entries
    * - ``sym_two_carriers``
      - in
      - Active layout has two carriers
@@ -294,7 +295,8 @@ enables joins at a later frame start. A commit with two carriers and a
 4,096-point carrier, or with no antenna enabled, is rejected: the staged
 copy is kept, the active settings stay, and flag 6 is set. A rejected
 commit leaves an accepted one that waits for its frame start in place. An
-accepted commit takes a copy of the staged settings, so staged words written after
+accepted
+commit takes a copy of the staged settings, so staged words written after
 it wait for the next commit. Staged settings can be written again at
 any time, and a later commit wins.
 
@@ -449,27 +451,40 @@ The deskew window opens when the first enabled antenna comes to hold a
 marker at the head of its deskew buffer. While any enabled antenna is
 aligned, only an aligned antenna opens it, so a marker that arrives after a
 frame start waits for the next window and cannot end the frame of the
-others. It closes when every enabled antenna holds
-one, or 10 x (DESKEW_DEPTH - 8) + 5 core cycles after it opened, or as soon
-as an aligned antenna that holds its marker has DESKEW_DEPTH - 4 entries in
-its buffer. The last rule keeps a
-missing antenna from adding its wait to the other buffers at every frame:
-their latency grows once, to at most DESKEW_DEPTH - 4 entries, and stays
-there. The
+others. It closes when every enabled antenna holds one, or 10 x
+(DESKEW_DEPTH - 8) + 5 core cycles after it opened, or as soon as any
+enabled antenna holds its marker with DESKEW_DEPTH - 7 entries in its
+buffer, that is DESKEW_DEPTH - 8 lane cycles after the marker arrived. The
 antennas that hold a marker when it closes take part in the frame start.
 The frame start is the first sample tick after the window closes on which
 every participating antenna holds at least 4 entries. An antenna that stops
 holding before then no longer takes part, and with none left the window
-ends without a frame start. On that tick each of
-them reads its marker, and from then on reads one entry on each tick.
+ends without a frame start. On that tick each of them reads its marker, and
+from then on reads one entry on each tick.
+
+After every frame start the latency is trimmed. Halfway between two ticks
+each participant that is still aligned reads one more entry, as long as
+every one of them then holds at least 5 entries and the entry is a cyclic
+prefix sample of symbol 0 more than 8 samples before the end of that
+prefix (with two carriers, of the shorter of the two). The scheduler
+discards these samples like the rest of the prefix. The participant with
+the latest marker therefore comes back to 4 or 5 entries at a tick within
+the prefix of symbol 0, whatever the window waited for, and the others hold
+that plus their lead. A wait longer than the prefix allows is trimmed over
+the next frame starts.
 
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the
-arrival times of the markers at the pins. This holds at the first alignment. An
-antenna that rejoins aligned antennas is taken if its marker arrives before
-their buffers hold DESKEW_DEPTH - 4 entries, so the tolerance for a rejoin
-is the headroom that their latency leaves. An antenna whose marker arrives
-one lane cycle or more beyond the tolerance is left out, shown as not
-aligned, sets flag 5, and tries again at the next frame.
+arrival times of the markers at the pins, and within it the fullest buffer
+at a frame start holds at most DESKEW_DEPTH - 2 entries. This holds at the
+first alignment and for an antenna that rejoins aligned antennas, on
+either side of them, whatever made it miss a frame start. An antenna whose
+marker arrives one lane cycle or more after the tolerance is left out,
+shown as not aligned, sets flag 5, and tries again at the next frame. One
+whose marker arrives earlier than the tolerance allows is taken as long as
+its buffer does not overflow before the frame start, which can hold up to
+3 lane cycles beyond the tolerance. Otherwise it overflows in Hold, sets
+flag 5 and tries again at the next frame. In either case the aligned
+antennas lose nothing.
 
 An aligned antenna stops reading when its next marker reaches the head of
 its buffer, and waits for the next frame start. It comes to hold between two

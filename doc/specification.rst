@@ -138,12 +138,14 @@ one of three states.
        written. A marker at the head moves to Hold.
    * - Hold
      - The marker stays at the head and later samples are buffered.
-       ``align_holding`` is high, and ``align_ready`` too with at least 4
-       entries. On a frame start with ``align_release`` the antenna reads
-       its marker and moves to Read. On a frame start without it, or on
-       overflow, the buffer is flushed and the antenna moves to Search.
+       ``align_holding`` is high, ``align_ready`` too with at least 4
+       entries, and ``align_deep`` with at least ``DESKEW_DEPTH`` - 7. On a
+       frame start with ``align_release`` the antenna reads its marker and
+       moves to Read. On a frame start without it, or on overflow, the
+       buffer is flushed and the antenna moves to Search.
    * - Read
-     - One entry is read on each tick. A marker at the head is not read and
+     - One entry is read on each tick, and ``align_ready`` is high while
+       at least 5 entries are left. A marker at the head is not read and
        moves the antenna to Hold as soon as it gets there, between two
        ticks, so a frame start on the next tick loses no read and the
        latency stays the same. Underflow on a tick, overflow, or a lane
@@ -151,12 +153,20 @@ one of three states.
        flushes the buffer and moves to Search.
 
 The antenna is aligned (``status_aligned``) from a frame start that
-releases it until it leaves Read or Hold for Search. The window, the
-frame start and the tolerance are given in the interface document. With
-the window closing 10 x (``DESKEW_DEPTH`` - 8) + 5 core cycles after it
-opens and the release margin of 4 entries, the fullest buffer at a frame
-start holds at most ``DESKEW_DEPTH`` - 2 entries, so an antenna inside the
-tolerance never overflows.
+releases it until it leaves Read or Hold for Search. The window, the frame
+start, the trim and the tolerance are given in the interface document. The
+window closes at the latest when the earliest holding marker has waited
+``DESKEW_DEPTH`` - 8 lane cycles (``align_deep``), and the frame start
+then waits for at most the release margin of 4 entries at the latest
+participant, so the fullest buffer at a frame start holds at most
+``DESKEW_DEPTH`` - 2 entries and an antenna inside the tolerance never
+overflows. The trim reads the surplus of every participant out of the
+prefix of symbol 0 in extra ticks that the symbol controller gives halfway
+between two ticks, so the participant with the latest marker holds 4 or 5
+entries at a tick after every frame start, as after the first alignment.
+A frame start that waited for a missing antenna therefore leaves the full
+tolerance to an antenna that rejoins ahead of the others. The symbol
+timing counts the extra samples with the others.
 
 Scheduler
 ~~~~~~~~~

@@ -28,7 +28,9 @@ module ofe_deskew
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(DESKEW_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] FULL_COUNT = COUNT_WIDTH'(DESKEW_DEPTH);
   localparam logic [COUNT_WIDTH-1:0] READY_COUNT = COUNT_WIDTH'(RELEASE_MARGIN);
-  localparam logic [COUNT_WIDTH-1:0] DEEP_COUNT = COUNT_WIDTH'(DESKEW_DEPTH - RELEASE_MARGIN);
+  localparam logic [COUNT_WIDTH-1:0] SURPLUS_COUNT = COUNT_WIDTH'(RELEASE_MARGIN + 1);
+  // A marker held this long has waited the whole skew tolerance
+  localparam logic [COUNT_WIDTH-1:0] DEEP_COUNT = COUNT_WIDTH'(DESKEW_DEPTH - 7);
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
@@ -124,8 +126,11 @@ module ofe_deskew
     end
   end
 
-  // Only a release leaves Hold by reading, so the count grows by at most one
-  assign ready_next = state_next == HOLD && (count >= READY_COUNT || (count == READY_COUNT - 1'b1 && write_now));
+  // Only a release leaves Hold by reading, so the count grows by at most one.
+  // While reading, ready tells the trim of the latency that one more entry
+  // can be read without going below the release margin.
+  assign ready_next = (state_next == HOLD && (count >= READY_COUNT || (count == READY_COUNT - 1'b1 && write_now)))
+                   || (state_next == READ && count_next >= SURPLUS_COUNT);
   assign aligned_next = !lose && (status_aligned || release_now);
 
   // Register the marker bit of the head to keep the entry multiplexer out of

@@ -40,6 +40,12 @@ module ofe_symbol_ctrl
 
   localparam int TICK_WIDTH = $clog2(TICK_PERIOD);
   localparam int WINDOW_WIDTH = $clog2(WINDOW_CYCLES + 1);
+  // The trim reads between two ticks, far enough from both that the deskew's
+  // registered head bit and its ready flag are up to date
+  localparam int TRIM_DECIDE = TICK_PERIOD / 2 - 1;
+  // Prefix samples of symbol 0 left untrimmed, so that the phase search of
+  // symbol 0 still ends within its prefix
+  localparam int TRIM_KEEP = 8;
 
   typedef enum logic [1:0] {
     WINDOW_IDLE,
@@ -50,6 +56,15 @@ module ofe_symbol_ctrl
   logic [TICK_WIDTH-1:0]   tick_count;
   logic                    tick_last;
   logic                    sample_cycle;
+
+  logic [7:0]              trim_set;
+  logic [7:0]              trimming;
+  logic                    trim_run;
+  logic                    trim_tick;
+  logic [9:0]              prefix_c0;
+  logic [9:0]              prefix_c1;
+  logic [11:0]             trim_budget;
+  logic [10:0]             trim_samples;
 
   window_state_t           window_state;
   logic [WINDOW_WIDTH-1:0] window_count;
@@ -114,7 +129,53 @@ module ofe_symbol_ctrl
       align_tick <= 1'b0;
     end else begin
       tick_count <= tick_last ? '0 : tick_count + 1'b1;
-      align_tick <= tick_last;
+      align_tick <= tick_last || trim_tick;
+    end
+  end
+
+  // Trim the latency after a frame start
+  // Each participant that is still aligned reads one more entry between two
+  // ticks while every one of them shows a spare entry, so the participant
+  // with the latest marker comes back to the release margin whatever the
+  // window waited for. Only prefix samples of symbol 0 are read this way.
+  assign trimming = trim_set & aligned & antenna_enable;
+  assign trim_tick = trim_run
+                  && tick_count == TICK_WIDTH'(TRIM_DECIDE)
+                  && trimming != '0
+                  && (trimming & ~align_ready) == '0
+                  && !trim_budget[11]
+                  && trim_samples < trim_budget[10:0];
+
+  always_ff @(posedge core_clk) begin
+    prefix_c0 <= {1'b0, cp_normal_c0} + {3'd0, cp_extra_c0};
+    prefix_c1 <= {1'b0, cp_normal_c1} + {3'd0, cp_extra_c1};
+  end
+
+  // Count the budget in samples of both carriers, which alternate
+  always_ff @(posedge core_clk) begin
+    if (two_carriers) begin
+      trim_budget <= (prefix_c0 < prefix_c1 ? {1'b0, prefix_c0, 1'b0} : {1'b0, prefix_c1, 1'b0}) - 12'(TRIM_KEEP);
+    end else begin
+      trim_budget <= {2'b00, prefix_c0} - 12'(TRIM_KEEP);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      trim_run <= 1'b0;
+    end else if (align_frame_start) begin
+      trim_run <= 1'b1;
+    end else if (window_opening) begin
+      trim_run <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (align_frame_start) begin
+      trim_set <= align_release;
+      trim_samples <= '0;
+    end else if (sample_cycle && trim_samples != '1) begin
+      trim_samples <= trim_samples + 1'b1;
     end
   end
 
@@ -136,12 +197,13 @@ module ofe_symbol_ctrl
   end
 
   // Close it when every enabled antenna holds or on timeout
-  // Close it early when an aligned antenna runs out of room, since each wait
-  // for a missing antenna would otherwise add to the buffers of the others.
+  // Close it also as soon as any holding antenna has waited the skew
+  // tolerance since its marker arrived, which is the timeout measured from
+  // the earliest marker, also when that marker sits behind a latency.
   assign window_closing = (window_opening || window_state == WINDOW_OPEN)
                        && ((antenna_enable & ~align_holding) == '0
                            || (window_state == WINDOW_OPEN && window_count == WINDOW_WIDTH'(WINDOW_CYCLES))
-                           || (window_state == WINDOW_OPEN && (align_deep & aligned & antenna_enable) != '0));
+                           || (align_deep & antenna_enable) != '0);
 
   // Start the frame once every participant is ready
   // The tick right after the closing cycle counts, so the participants are
@@ -241,7 +303,13 @@ module ofe_symbol_ctrl
   // Follow the samples from the frame start to the next window
   // Samples are counted in the cycle after their tick, when the frame number
   // and the settings of a new frame are already in place.
-  assign sample_cycle = tick_count == TICK_WIDTH'(1);
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sample_cycle <= 1'b0;
+    end else begin
+      sample_cycle <= align_tick;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
