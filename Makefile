@@ -188,10 +188,12 @@ top_timing = mkdir -p $(call flat_spef,$(1)) && \
 check_step = echo "-- $(1)"; ( $(2) ) || failed="$$failed $(1)";
 check_verdict = if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; echo "$(1): every check passed"
 
-# Four-state reset simulation and crossing latency, on the RTL
+# Four-state reset simulation, crossing latency and the alignment bench, on
+# the RTL
 checks-rtl:
 	@failed=""; \
 	$(call check_step,xcheck,$(PYTHON) $(PROJECT)/scripts/xcheck_sim.py --work $(checks)/xcheck) \
+	$(call check_step,align,$(PYTHON) $(PROJECT)/scripts/align_sim.py --work $(checks)/align) \
 	$(call check_step,crossing_latency,bash $(PROJECT)/scripts/crossing_latency.sh) \
 	$(call check_verdict,$@)
 

@@ -471,7 +471,10 @@ discards these samples like the rest of the prefix. The participant with
 the latest marker therefore comes back to 4 or 5 entries at a tick within
 the prefix of symbol 0, whatever the window waited for, and the others hold
 that plus their lead. A wait longer than the prefix allows is trimmed over
-the next frame starts.
+the next frame starts. With a prefix of symbol 0 shorter than 10 samples,
+which no supported set-up has, nothing is trimmed, and an antenna that
+rejoins ahead of the others has only the headroom that their latency
+leaves.
 
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the
 arrival times of the markers at the pins, and within it the fullest buffer

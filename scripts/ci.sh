@@ -19,6 +19,10 @@ signoff lock
 step "signoff function checks of ofe_top"
 signoff run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# run the alignment bench at the smallest and the default deskew depth
+step "alignment bench"
+python3 scripts/align_sim.py --work build/checks/align
+
 # place the partition
 step "flow of ofe_antenna through global placement"
 make place-ofe_antenna NUM_CORES="$NUM_CORES"
