@@ -334,7 +334,7 @@ check("aligned bit of a disabled antenna ignored",
 check("late aligned antenna still left out",
       model.release_window({0: 100, 1: 101 + window, 2: 50}, 0x07, aligned_mask=0x03) == [0, 2])
 
-# Close as soon as an aligned holding antenna is deep
+# Close as soon as any holding antenna is deep
 check("deep aligned antenna closes the window",
       model.window_bounds({0: 100, 1: 110, 2: 300}, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 250})
       == (100, 250)
@@ -343,15 +343,46 @@ check("deep aligned antenna closes the window",
 check("marker in the deep cycle takes part",
       model.release_window({0: 100, 1: 110, 2: 250}, 0x07, aligned_mask=0x03,
                            deep_times_core_cycles=[250, None, None]) == [0, 1, 2])
-check("deep antenna that is not aligned does not close",
-      model.release_window({0: 100, 1: 110, 2: 300}, 0x07, aligned_mask=0x03,
-                           deep_times_core_cycles={2: 120}) == [0, 1, 2])
+check("deep antenna that is not aligned closes the window",
+      model.window_bounds({0: 100, 1: 110, 2: 300, 3: 60}, 0x0F, aligned_mask=0x03,
+                          deep_times_core_cycles={3: 200}) == (100, 200)
+      and model.release_window({0: 100, 1: 110, 2: 300, 3: 60}, 0x0F, aligned_mask=0x03,
+                               deep_times_core_cycles={3: 200}) == [0, 1, 3])
+check("antenna deep before the window opens closes it in its opening cycle",
+      model.window_bounds({0: 100, 1: 110, 2: 50}, 0x0F, aligned_mask=0x03, deep_times_core_cycles={2: 80})
+      == (100, 100)
+      and model.release_window({0: 100, 1: 110, 2: 50}, 0x0F, aligned_mask=0x03,
+                               deep_times_core_cycles={2: 80}) == [0, 2])
+check("deep earliest marker leaves out a marker one lane cycle beyond the tolerance",
+      model.release_window({0: 0, 1: 400, 2: 410}, 0x07, deep_times_core_cycles={0: 400}) == [0, 1])
 check("deep before its marker counts from the marker",
       model.window_bounds({0: 100, 1: 180, 2: 300}, 0x07, aligned_mask=0x03,
                           deep_times_core_cycles={1: 90}) == (100, 180))
 check("deep antenna without a marker does not close",
       model.release_window({0: 100, 2: 300}, 0x07, aligned_mask=0x03,
                            deep_times_core_cycles={1: 120}) == [0, 2])
+
+# Latency trim
+print("-- latency trim")
+one = {"two_carriers": False, "cp_normal": [72, 144], "cp_extra": [64, 32]}
+two = {"two_carriers": True, "cp_normal": [72, 72], "cp_extra": [32, 31]}
+check("trim budget, one carrier %d, two carriers %d" % (model.trim_budget(one), model.trim_budget(two)),
+      model.trim_budget(one) == 72 + 64 - 8 and model.trim_budget(two) == 2 * (72 + 31) - 8)
+
+periods = model.trim_periods([40] * 60, 128)
+check("latest participant trimmed back to the release margin",
+      periods == list(range(36)) and 40 - len(periods) == model.RELEASE_MARGIN)
+check("no trim at the release margin",
+      model.trim_periods([model.RELEASE_MARGIN] * 20, 128) == [] and model.trim_periods([None] * 20, 128) == [])
+# The tenth extra read takes sample 19 of a budget of 20
+check("trim stops at the budget", model.trim_periods([100] * 30, 20) == list(range(10)))
+check("trim resumes after a late write",
+      model.trim_periods([5, 5, 5, 6, 6, 6], 128) == [0, 3])
+
+check("read ticks after two extra reads",
+      [model.read_tick(1000, [0, 1], sample) for sample in range(6)] == [1000, 1005, 1010, 1015, 1020, 1030])
+check("read ticks without extra reads",
+      [model.read_tick(1000, [], sample) for sample in (0, 1, 500)] == [1000, 1010, 6000])
 
 print("%d passed, %d failed" % (RESULTS["passed"], RESULTS["failed"]))
 sys.exit(1 if RESULTS["failed"] else 0)

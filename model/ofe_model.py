@@ -410,6 +410,8 @@ class Config:
 
 ANTENNAS = 8
 DESKEW_DEPTH = 48
+RELEASE_MARGIN = 4
+TRIM_KEEP = 8
 
 
 def _times_by_antenna(times):
@@ -420,7 +422,7 @@ def _times_by_antenna(times):
 
 
 # A deep time is the core cycle at which an antenna's buffer comes to hold
-# DESKEW_DEPTH - 4 entries. The bounds are None while no window can open.
+# DESKEW_DEPTH - 7 entries. The bounds are None while no window can open.
 def window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DEPTH,
                   aligned_mask=0, deep_times_core_cycles=None):
     window = TICK_PERIOD * (deskew_depth - 8) + 5
@@ -436,13 +438,14 @@ def window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DE
         return None
     opened = min(openers)
 
-    # close on time-out, when every enabled antenna holds, or on a deep aligned antenna
+    # close on time-out, when every enabled antenna holds, or on any deep holding antenna
+    # An antenna that is already deep when the window opens closes it at once.
     closes = [opened + window]
     if enabled <= holding.keys():
         closes.append(max(holding.values()))
     for antenna, time in _times_by_antenna(deep_times_core_cycles).items():
-        if antenna in aligned and antenna in holding:
-            closes.append(max(holding[antenna], time))
+        if antenna in holding:
+            closes.append(max(opened, holding[antenna], time))
     return opened, min(closes)
 
 
@@ -458,3 +461,45 @@ def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_D
     holding = _times_by_antenna(marker_times_core_cycles)
     return sorted(antenna for antenna, time in holding.items()
                   if (enabled_mask >> antenna) & 1 and time <= closed)
+
+
+# Latency trim
+
+def trim_budget(settings):
+    prefix = [settings["cp_normal"][carrier] + settings["cp_extra"][carrier] for carrier in (0, 1)]
+    if settings["two_carriers"]:
+        return 2 * min(prefix) - TRIM_KEEP
+    return prefix[0] - TRIM_KEEP
+
+
+# The fewest entries are those of the emptiest participant that is still
+# aligned, just after its normal read of the tick period, and None when no
+# participant is left. The samples read include the marker.
+def trim_allowed(fewest, samples_read, budget):
+    return fewest is not None and fewest >= RELEASE_MARGIN + 1 and samples_read < budget
+
+
+# Give the tick periods, counted from the frame start's own, that end with
+# an extra read. fewest_by_period holds the fewest entries of each period as
+# they would be without any extra read.
+def trim_periods(fewest_by_period, budget):
+    periods = []
+    for period, fewest in enumerate(fewest_by_period):
+        spare = None if fewest is None else fewest - len(periods)
+        if trim_allowed(spare, period + 1 + len(periods), budget):
+            periods.append(period)
+    return periods
+
+
+# Give the core cycle of the tick that reads each sample of a frame, the
+# marker being sample 0, after the extra reads of the given periods.
+def read_tick(start, periods, sample):
+    extra = sorted(periods)
+    order = []
+    for period in range(extra[-1] + 1 if extra else 0):
+        order.append(start + TICK_PERIOD * period)
+        if period in extra:
+            order.append(start + TICK_PERIOD * period + TICK_PERIOD // 2)
+    if sample < len(order):
+        return order[sample]
+    return start + TICK_PERIOD * (sample - len(extra))
