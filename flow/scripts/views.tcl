@@ -26,6 +26,15 @@ load_design 6_final.odb 6_views.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# Give the slow view the slew of the top's clock feed
+# Without a driver the pin sees a sharp edge, and the slow view's
+# clock-to-output arcs came out about 15 ps early against flat timing
+# (runs/ofe_top_views_slew.rst). The fast and typical views keep the sharp
+# edge, which is early and so pessimistic for hold at the top.
+if { $corner == "slow" } {
+  set_input_transition 60 [get_ports core_clk]
+}
 report_clock_latency -digits 1
 
 # Write the Liberty view of this corner
