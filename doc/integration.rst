@@ -67,6 +67,37 @@ top's outline is 735.0 x 409.0 um, and the order is that of
 Hand-off views
 --------------
 
-The Makefile builds the partition and the top, and writes their netlists,
-LEF, Liberty per corner, SPEF, SDC per mode and GDS under ``build/``. Read
-the README for what is built so far and what is still open.
+The Makefile builds the partition and the top and writes each level's
+hand-off files to its results folder,
+``build/<level>/results/asap7/<level>/base/``. The table gives the target
+that writes each file.
+
+=====================================================  ===========================
+File                                                   Written by
+=====================================================  ===========================
+``6_final.odb``, ``6_final.v`` (netlist)               ``make final-<level>``
+``6_final.spef``, ``6_final.gds``                      ``make final-<level>``
+``6_final.sdc`` (functional mode, as the flow wrote)   ``make final-<level>``
+``<level>.lef`` (abstract)                             ``make views-<level>``
+``<level>_slow.lib``, ``_fast.lib``, ``_typ.lib``      ``make views-<level>``
+``<level>.func.sdc``, ``<level>.shift.sdc``            ``make handoff``
+=====================================================  ===========================
+
+The top's GDS contains the partitions' own, and its LEF and Liberty views
+are written with the partitions as macros on the partition views that the
+top was built with. Each Liberty view comes from an OpenROAD session that
+loads only its own corner (SS, FF or TT), on the routed database and its
+SPEF, in the functional mode. A view contains the routed clock insertion,
+and its clock-to-output arcs are given without the 5% late derate, so that
+you can derate the instance yourself. The setup and hold checks at the
+inputs keep the level's own derates. Note that the top's views are
+characterized with a sharp edge at its clock ports, so the slew of your
+clock feed is not in their clock-to-output arcs.
+
+``make handoff`` builds both levels' views, then reads each level's
+constraints of both modes on its routed database and parasitics and writes
+them out again, so that every port budget names its reference register
+(the one nearest the mean clock arrival) and the files need nothing beside
+them.
+
+Read the README for what is built so far and what is still open.

@@ -106,6 +106,33 @@ final-ofe_top: eco-ofe_top
 	  --run "$(top_orfs) do-gds" \
 	  --run "$(top_orfs) RUN_SCRIPT=$(call hooks,top_route_report.tcl) RUN_LOG_NAME_STEM=6_report_routed run"
 
+# Routed views of the top, one corner a session, on the partition views
+# that the top was built with
+TOP_VIEW_SCRIPTS := $(call hooks,views_top.tcl)
+top_views := $(addprefix $(top_results)/ofe_top,.lef _slow.lib _fast.lib _typ.lib)
+
+.PHONY: views-ofe_top handoff
+
+views-ofe_top: final-ofe_top
+	@$(call stage,ofe_top,views) \
+	  $(foreach file,$(call stamp,ofe_top,final) $(partition_views) $(TOP_VIEW_SCRIPTS),--input $(file)) \
+	  $(foreach file,$(top_views),--result $(file)) \
+	  $(foreach corner,slow fast typ,--run "$(top_orfs) RUN_SCRIPT=$(call hooks,views_top.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) VIEW_CORNER=$(corner) run")
+
+# Hand-off constraints of both levels, both modes, beside their views
+handoff_sdc = --run "$(1) RUN_SCRIPT=$(call hooks,handoff_sdc.tcl) RUN_LOG_NAME_STEM=8_handoff_$(3) HANDOFF_MODE=$(3) HANDOFF_SDC=$(PROJECT)/constraints/$(2).$(3).sdc run"
+handoff_inputs = $(addprefix $(PROJECT)/constraints/$(1),.func.sdc .shift.sdc) $(call sdc_support,$(1)) $(call hooks,handoff_sdc.tcl)
+
+handoff: views-ofe_antenna views-ofe_top
+	@$(call stage,ofe_antenna,handoff) \
+	  $(foreach file,$(call stamp,ofe_antenna,final) $(call handoff_inputs,ofe_antenna),--input $(file)) \
+	  $(foreach mode,func shift,--result $(antenna_results)/ofe_antenna.$(mode).sdc) \
+	  $(foreach mode,func shift,$(call handoff_sdc,$(antenna_orfs),ofe_antenna,$(mode)))
+	@$(call stage,ofe_top,handoff) \
+	  $(foreach file,$(call stamp,ofe_top,final) $(call handoff_inputs,ofe_top),--input $(file)) \
+	  $(foreach mode,func shift,--result $(top_results)/ofe_top.$(mode).sdc) \
+	  $(foreach mode,func shift,$(call handoff_sdc,$(top_orfs),ofe_top,$(mode)))
+
 # Sign-off of the routed top, which reads the partition's own run
 signoff-ofe_top: final-ofe_top
 	@$(call stage,ofe_top,signoff) \

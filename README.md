@@ -229,7 +229,8 @@ generator.
     make ci
 
 This is what `.ci/run` calls. It runs `signoff lock`, the design, bench,
-coverage and mutant checks of the top on the RTL, the flow of `ofe_antenna`
+coverage and mutant checks of the top on the RTL, the alignment bench
+(`scripts/align_sim.py`, at `DESKEW_DEPTH` 16 and 48), the flow of `ofe_antenna`
 through global placement with its early sign-off check and the floorplan
 check, and the top's synthesis with its early sign-off check. It stops at
 the first failure.
@@ -242,6 +243,8 @@ the first failure.
 | `make final-ofe_antenna` | the partition to GDS, with its hold ECO on the routed database |
 | `make views-ofe_antenna` | the partition's routed views, one corner a session |
 | `make cts-ofe_top`, `make route-ofe_top`, `make eco-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views; `TOP_ECO_INSERT=0` leaves the ECO stage at its threshold-voltage swaps, without the insertion step) |
+| `make views-ofe_top` | the top's routed views, `ofe_top.lef` and `ofe_top_slow.lib`, `ofe_top_fast.lib` and `ofe_top_typ.lib`, one corner a session, with the partitions as macros on the views that the top was built with |
+| `make handoff` | both levels' views, then each level's constraints of both modes, read on its routed database and parasitics and written out as `<level>.func.sdc` and `<level>.shift.sdc` with every port budget's reference register named |
 | `make checks-ofe_antenna`, `make checks-rtl`, `make checks-ofe_top` | the project's own checks (`TOP_RUN` and `ANTENNA_RUN` name the sign-off runs that flat timing reads) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command and the checks; it fails at the end if any failed |
 
