@@ -170,7 +170,7 @@ def simulate(binary, depth, name, plusargs, timeout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default=str(PROJECT / "rtl"), help="RTL folder to test")
-    parser.add_argument("--work", default="/var/cache/garrya-ofe/align_sim", help="folder for the builds")
+    parser.add_argument("--work", default=str(PROJECT / "build/checks/align"), help="folder for the builds")
     parser.add_argument("--depth", type=int, action="append", help="depth to run (16 and 48 unless given)")
     parser.add_argument("--only", action="append", help="run only tests whose name contains this")
     parser.add_argument("--timeout", type=float, default=180, help="seconds allowed for one simulation")
@@ -188,7 +188,7 @@ def main():
 
     # Keep one build folder per RTL tree, so that trees do not evict each other
     tag = hashlib.sha256(str(rtl).encode()).hexdigest()[:8]
-    work = Path(options.work) / f"{rtl.parent.name}_{tag}"
+    work = Path(options.work).resolve() / f"{rtl.parent.name}_{tag}"
     log(f"RTL {rtl}, depths {', '.join(map(str, depths))}, builds in {work}")
     started = time.monotonic()
 
