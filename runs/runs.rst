@@ -530,6 +530,16 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not run
      - not recorded
+   * - eco-3
+     - 1125ba1's RTL, scripts of ff7ef74
+     - ofe_antenna
+     - make views-ofe_antenna NUM_CORES=8 in an empty build: synthesis to the hold ECO, final and views; detailed route clean after eight passes (4,224 to 0 markers) in 2 h 28 min; make stage's sign-off run failed only record (cells 19,658 against 19,134, wire length 75,809 against 73,827 um); whole run again with --record (runs/ofe_antenna_eco_3.rst)
+     - +4.1 (flow), +12.3 (sign-off)
+     - 0
+     - +3.6 (sign-off)
+     - 0 (global route)
+     - 0 router violations; sign-off drc passed
+     - 3,245 (19,658 cells at synthesis)
 
 Records of the runs that decided something are in the .rst files beside
 this table.
