@@ -540,6 +540,16 @@ typical-only views, so every top-level figure is an estimate.
      - 0 (global route)
      - 0 router violations; sign-off drc passed
      - 3,245 (19,658 cells at synthesis)
+   * - place-12
+     - 1125ba1's RTL, scripts of ff7ef74
+     - ofe_top
+     - make NUM_CORES=10 final-ofe_top in this machine's empty build, on eco-3's views (slow view with 60 ps at core_clk): synthesis 110,592 cells (sign-off's count), floorplan (outline 735.0 x 409.0 um, channels 6.02 um), placement in 1 h; make report-ofe_top; the clock tree stage was running at the record
+     - -45.3 (FFT stall flag to stage 6's event counter, placement buffers)
+     - -566.5
+     - -29.1
+     - 0 (placed global route)
+     - not run
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.

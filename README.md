@@ -11,22 +11,54 @@ top `ofe_top` with 44 SRAM macros.
 
 ![ofe_antenna after routing](runs/ofe_antenna_routed.png)
 
-The picture is the signed-off partition (run eco-2). The top after
+The picture is the partition of the current RTL (run eco-3). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-11), and after
-routing in [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-9,
-drawn by `make image-routed-ofe_top`).
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
+current RTL), and after routing in
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-9, of the RTL
+before commit 1125ba1, drawn by `make image-routed-ofe_top`).
 
-The partition `ofe_antenna` is signed off: its whole sign-off run on
-eco-2 (the route-3 layout with a hold buffer swapped in at the head of
-scan_in[0]'s chain, commit babd3c0, runs/ofe_antenna_eco_2.rst) ended in
-SIGNOFF PASS with 26 checks passed, setup +15.9 ps and hold +2.9 ps, and
-the make signoff run below rebuilt it with the same result. The top is not
-signed off.
+The RTL changed after freeze at commit 1125ba1, which mends the frame
+alignment: the deskew window closes as soon as any antenna has held its
+marker for the skew tolerance, and after every frame start the
+participants' latency is trimmed back in symbol 0's cyclic prefix
+(doc/interface.rst, Alignment). Before it, an antenna ahead of the others
+that had missed one frame start was never taken again, and a lane that came
+back beyond the tolerance was taken and made the others overflow. The
+alignment bench (`scripts/align_sim.py`, 9 runs at `DESKEW_DEPTH` 16 and
+48) and new frames of the bench's silence and resets runs fail on the RTL
+before it and pass on it.
 
-The top's current layout is final-9, made by `make NUM_CORES=12
-final-ofe_top` at commit 39992fa in the clean clone's build of final-7 and
+The partition `ofe_antenna` was laid out again on that RTL (eco-3, `make
+views-ofe_antenna` in an empty build with the scripts of commit ff7ef74,
+runs/ofe_antenna_eco_3.rst). Its whole sign-off run with `--record`
+(`signoff run signoff/ofe_antenna.toml -j 4 --record`) read SIGNOFF PASS
+with 26 checks passed, setup +12.3 ps and hold +3.6 ps; the make stage's
+run before it had failed
+only `record`, because the cell count (19,658 against 19,134) and the wire
+length had moved with the RTL. The project's checks of the partition pass.
+
+The top has not been laid out on the current RTL. Its rebuild from
+synthesis on eco-3's views (`make NUM_CORES=10 final-ofe_top` at commit
+ff7ef74, in this machine's build) had reached its clock tree stage when
+this was written, after a placement that reads setup -45.3 ps (TNS
+-566.5 ps) at SS with ideal clocks and a global route without overflow
+(place-12, `make report-ofe_top`); synthesis counts 110,592 cells (110,410 before, the trim's logic
+adds 182). Every top-level layout and sign-off figure below, final-9 and
+earlier, is of the RTL before commit 1125ba1 (frozen at e7e9a2a), so the
+current top RTL has no routed layout and no sign-off run, and the top is
+not signed off. The ECO scripts of final-9 stay in the tree and run in the
+top's eco stage as before; the top's hand-off views (`make views-ofe_top`,
+`make handoff`) have not run on a routed top yet.
+
+Before the change, the partition was signed off on eco-2 (the route-3
+layout with a hold buffer swapped in at the head of scan_in[0]'s chain,
+commit babd3c0, runs/ofe_antenna_eco_2.rst): SIGNOFF PASS with 26 checks
+passed, setup +15.9 ps and hold +2.9 ps.
+
+The top's last layout, of the RTL before the change, is final-9, made by
+`make NUM_CORES=12 final-ofe_top` at commit 39992fa in the clean clone's build of final-7 and
 final-8 (runs/ofe_top_eco.rst, top-eco-6): every stage up to the route was
 kept (route-7), and the ECO stage ran its threshold-voltage swaps
 (top-eco-3, 258 swaps, SLVT share 11.3%), then its shift-mode list and its
@@ -143,20 +175,22 @@ to 735.0 x 409.0 um and 77.976 x 77.76 um.
 ## Targets and results
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
-commit of each. Top-level timing rests on the fake SRAMs' typical-only views
+commit of each. Top-level layout rows are of the RTL before commit 1125ba1
+(final-9 and earlier); the partition rows are of eco-3, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off run on final-9 | met |
-| Bench run time | under 40 s in Verilator | 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off runs on final-9 | open: 37 to 54 s in the last runs |
-| Mutants | 26 of 30, 14 of 20 in control | 48 of 52 drawn caught (2 survived, 1 equivalent, 1 set aside); both items pass | CI dry run at edd54b1 | met, survivors listed in tb/pending |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | CI dry run at edd54b1 | met |
-| Partition size (planned 24,000) | locked ceiling 48,000 | 19,134 cells at synthesis | route-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,410 cells at synthesis, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
-| Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.9 ps (sign-off) | eco-2 | met |
-| Partition hold, routed, every corner, both modes | 0 ps | +2.9 ps (sign-off) | eco-2 | met |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off bench run at 05f68b5 | met |
+| Bench run time | under 40 s in Verilator | 75 s of runs (bench item 52 s) at 05f68b5 beside place and route, after the rejoin cases added about 10 s; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench run at 05f68b5, sign-off runs on final-9 | open: 75 s in the last run |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at 05f68b5 | met, survivors listed in tb/pending |
+| Coverage | 90% of lines and branches | 99.42% of lines, 99.00% of branches | sign-off coverage check at 05f68b5 | met |
+| Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 9 of 9 runs pass (all 9 fail on 32b7eff) | alignment bench at b7a1939 | met |
+| Partition size (planned 24,000) | locked ceiling 48,000 | 19,658 cells at synthesis (19,134 before the alignment change) | eco-3 | met |
+| Top size (planned 38,000) | at most 57,000 cells | 110,592 cells at synthesis of 1125ba1's RTL (110,410 before it), buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
+| Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +12.3 ps (sign-off; eco-2 +15.9 ps) | eco-3 | met |
+| Partition hold, routed, every corner, both modes | 0 ps | +3.6 ps (sign-off; eco-2 +2.9 ps) | eco-3 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
@@ -167,22 +201,27 @@ and is an estimate.
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
-| Partition utilization | 58% | 57.4% routed | route-3 | met |
-| SLVT share | at most 28% of cells | 17.2% partition, 11.4% top (own check; 11.3% in the ECO stage's count) | eco-2, final-9 | met |
+| Partition utilization | 58% | 57.1% routed (own check) | eco-3 | met |
+| SLVT share | at most 28% of cells | 17.4% partition (eco-3), 11.4% top (own check; 11.3% in the ECO stage's count) | eco-3, final-9 | met |
 | core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF; balanced to the FFT's widest gated groups, partitions padded by 188 to 380 ps (runs/ofe_top_flat_9.rst) | final-9 (as final-6 to final-8) | open, in tb/pending |
-| core_clk tree inside the partition | part of the above | 226.8 to 260.7 ps, skew 33.9 ps (SS, routed) | route-3 | part of the above |
+| core_clk tree inside the partition | part of the above | 227.1 to 261.3 ps, skew 34.2 ps (SS, routed) | eco-3 | part of the above |
 | Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-9 | met |
 | Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-9 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-2, final-9 (also final-6 to final-8) | met |
-| DRC, LVS | clean | drc and lvs passed at both levels | make signoff at c133d69 (eco-2), make signoff-ofe_top at 39992fa (final-9) | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains; top 24 chains, 53,020 flops through the partitions | make signoff at c133d69 (eco-2), make checks-ofe_top at 39992fa (final-9) | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-3 (partition), final-9 (also final-6 to final-8) | met |
+| DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-3, make signoff-ofe_top at 39992fa (final-9) | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains, 3,784 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-3, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) in the make signoff run and on eco-2; top on final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 (the run at 39992fa read SIGNOFF FAIL with 27 passed, slack failing only on its two stale pending rows) | make signoff at c133d69, eco-2, sign-off runs at 39992fa and b7664d2 | partition met, top open on size |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) on eco-3 (current RTL), SIGNOFF PASS (26 checks) on eco-2 before it; top: no run on the current RTL; top on final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 (the run at 39992fa read SIGNOFF FAIL with 27 passed, slack failing only on its two stale pending rows) | make signoff at c133d69, eco-2, sign-off runs at 39992fa and b7664d2 | partition met, top open (no layout of the current RTL; size) |
 
 ## Closed and open
 
-Closed: the specification, interface and review table (doc/); the
+Closed: the alignment change of commit 1125ba1 with its alignment bench
+at `DESKEW_DEPTH` 16 and 48 and the bench's new silence and resets frames;
+the partition laid out again on it and signed off (eco-3, SIGNOFF PASS);
+the hand-off targets for the top's LEF and Liberty per corner and for both
+levels' constraints of both modes (run on the partition only); the
+specification, interface and review table (doc/); the
 reference model and its self-check; the full RTL of both levels with 44
 macros behind wrappers and own SRAM models, frozen at commit e7e9a2a with
 the outlines and pin order; the self-checking bench, bit-exact against the
@@ -205,20 +244,25 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the top's cell count (110,410 against 57,000), the one item that
-keeps the top's sign-off open (SIGNOFF OPEN, 28 passed, in the whole run
-at b7664d2), which no mapping or storage change tried reaches
-(runs/ofe_top_size.rst); the core_clk tree's insertion (815 ps flat
-at SS against 600 ps) and skew (141 ps at SS against 100 ps), which needs
-a rebuilt tree (runs/ofe_top_flat_9.rst); the
-partition views' clock-to-output arcs, characterized with a sharp clock
-edge, about 18 ps early at SS against flat timing
-(runs/ofe_top_views_slew.rst), and flat timing's setup (-20.3 ps at SS);
-the bench's run time (37 to 54 s in the last runs against 40 s); the
-shortened 30 kHz subframe of the align run. The top's setup (+2.8 ps) and
-the decoder's hold in the shift mode are met with little room: a
-configuration register at the decoder's inputs would widen their window,
-at the cost of a rebuilt top.
+Open: the top's layout and sign-off on the current RTL, whose rebuild had
+reached its clock tree stage (place-12), and with it the top's hand-off
+views, which have not run on a routed top; the top's cell count (110,592
+at synthesis against 57,000), the one item that kept the last top layout's
+sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
+final-9), which no mapping or storage change tried reaches
+(runs/ofe_top_size.rst); the core_clk tree's insertion (815 ps flat at SS
+against 600 ps on final-9) and skew (141 ps at SS against 100 ps), which
+needs a rebuilt tree (runs/ofe_top_flat_9.rst); flat timing's setup
+(-20.3 ps at SS on final-9), partly from the partition views' sharp clock
+edge, which the slow view now replaces by the feed's 60 ps
+(runs/ofe_top_views_slew.rst) but no top run has used yet; the bench's run
+time (75 s of runs in the last run against 40 s); the shortened 30 kHz
+subframe of the align run. The hand-off SDC of the functional mode that the
+flow writes (`6_final.sdc`) and the one that `make handoff` writes may name
+different reference registers of equal arrival. The top's setup (+2.8 ps on
+final-9) and the decoder's hold in the shift mode were met with little
+room: a configuration register at the decoder's inputs would widen their
+window, at the cost of a rebuilt top.
 The pending list is [tb/pending](tb/pending).
 
 ## Tools
