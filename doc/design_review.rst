@@ -230,7 +230,9 @@ Second reading
        symbol 0's prefix in extra ticks, so the latest one comes back to 4
        or 5 entries.
      - The alignment bench (scripts/align_sim.py) at DESKEW_DEPTH 16 and
-       48, leads of 7 to 40 lane cycles after a lane reset and at bring-up.
+       48, leads of 7 to 40 lane cycles after a lane reset and at bring-up,
+       and run silence (frames 16 to 19) and run resets (a trim held to its
+       budget).
    * - S12
      - A lane that came back beyond the tolerance was taken while aligned
        antennas held their markers, and the frame start's wait for it
@@ -240,7 +242,8 @@ Second reading
        marker for the tolerance, DESKEW_DEPTH - 7 entries, so a later
        marker is left out and the wait for readiness stays within the
        release margin.
-     - The alignment bench at DESKEW_DEPTH 16 and 48.
+     - The alignment bench at DESKEW_DEPTH 16 and 48, and run resets
+       (frames 17 to 19).
 
 Implementation changes
 ----------------------
