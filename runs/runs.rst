@@ -543,11 +543,21 @@ typical-only views, so every top-level figure is an estimate.
    * - place-12
      - 1125ba1's RTL, scripts of ff7ef74
      - ofe_top
-     - make NUM_CORES=10 final-ofe_top in this machine's empty build, on eco-3's views (slow view with 60 ps at core_clk): synthesis 110,592 cells (sign-off's count), floorplan (outline 735.0 x 409.0 um, channels 6.02 um), placement in 1 h; make report-ofe_top; the clock tree stage was running at the record
+     - make NUM_CORES=10 final-ofe_top in this machine's empty build, on eco-3's views (slow view with 60 ps at core_clk): synthesis 110,592 cells (sign-off's count), floorplan (outline 735.0 x 409.0 um, channels 6.02 um), placement in 1 h; make report-ofe_top; continued as cts-9
      - -45.3 (FFT stall flag to stage 6's event counter, placement buffers)
      - -566.5
      - -29.1
      - 0 (placed global route)
+     - not run
+     - not recorded
+   * - cts-9
+     - 1125ba1's RTL, scripts of ff7ef74
+     - ofe_top
+     - the clock stage of place-12's make run (49 min): tree balanced to 828.2 ps at the FFT input's pair_bus and group_bus registers (cts-7: 777.0 ps), 1,751 clock buffers and 1,203 clock loads inserted, setup repair from -122.8 ps and hold repair; the route stage was running at the record
+     - -20.3 (clock stage)
+     - -257.9 (clock stage)
+     - -38.6 (clock stage)
+     - not run
      - not run
      - not recorded
 

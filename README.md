@@ -41,10 +41,14 @@ length had moved with the RTL. The project's checks of the partition pass.
 
 The top has not been laid out on the current RTL. Its rebuild from
 synthesis on eco-3's views (`make NUM_CORES=10 final-ofe_top` at commit
-ff7ef74, in this machine's build) had reached its clock tree stage when
-this was written, after a placement that reads setup -45.3 ps (TNS
--566.5 ps) at SS with ideal clocks and a global route without overflow
-(place-12, `make report-ofe_top`); synthesis counts 110,592 cells (110,410 before, the trim's logic
+ff7ef74, in this machine's build) had reached its route stage when this
+was written. Its placement reads setup -45.3 ps (TNS -566.5 ps) at SS with
+ideal clocks and a global route without overflow (place-12, `make
+report-ofe_top`), and its clock stage balanced the tree to 828.2 ps at the
+FFT input's registers (777.0 ps on route-7) and ended at setup -20.3 ps and
+hold -38.6 ps after repair (cts-9, placement parasitics, against route-7's
+-3.2 and +1.4 ps), so the top is further from closure than before and the
+next work is its route and ECO stages; synthesis counts 110,592 cells (110,410 before, the trim's logic
 adds 182). Every top-level layout and sign-off figure below, final-9 and
 earlier, is of the RTL before commit 1125ba1 (frozen at e7e9a2a), so the
 current top RTL has no routed layout and no sign-off run, and the top is
@@ -245,7 +249,7 @@ chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
 Open: the top's layout and sign-off on the current RTL, whose rebuild had
-reached its clock tree stage (place-12), and with it the top's hand-off
+reached its route stage (cts-9: setup -20.3 ps, hold -38.6 ps), and with it the top's hand-off
 views, which have not run on a routed top; the top's cell count (110,592
 at synthesis against 57,000), the one item that kept the last top layout's
 sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
