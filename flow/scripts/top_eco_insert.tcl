@@ -207,12 +207,20 @@ dict for {net_name entry} $nets {
   set y [expr { $y / [llength $far] / 1000.0 }]
   # The old wire's delay from the driver's output to the far pins, and the
   # worst setup and hold slack at the far pins and around their registers
-  set driver_arrival [get_property $driver arrival_max_rise]
+  # Only arrivals that a path reaches count: an edge that no path reaches
+  # reads infinite, and on route-8 one such net stopped the session with a
+  # domain error
+  set driver_arrival [pin_arrival $driver max]
   set wire_delay 0.0
+  set timed 0
   foreach load $far {
-    set wire_delay [expr { $wire_delay + [get_property $load arrival_max_rise] - $driver_arrival }]
+    set load_arrival [pin_arrival $load max]
+    if { $driver_arrival != "" && $load_arrival != "" } {
+      set wire_delay [expr { $wire_delay + $load_arrival - $driver_arrival }]
+      incr timed
+    }
   }
-  set wire_delay [expr { $wire_delay / [llength $far] }]
+  set wire_delay [expr { $timed > 0 ? $wire_delay / $timed : 0.0 }]
   set before_setup [worst_slack_all max]
   set input_net [get_nets -of_objects $inputs]
   set name [string map {/ _ [ _ ] _ . _ $ _} [get_full_name $driver_cell]]_clone
@@ -238,7 +246,9 @@ dict for {net_name entry} $nets {
   dict set ::touched [$block findNet $new_net] 1
   estimate_load [get_nets $new_net]
   set clone_pin [get_pins $name/Y]
-  set clone_delay [expr { [get_property $clone_pin arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+  set clone_output [pin_arrival $clone_pin max]
+  set clone_input [pin_arrival [get_pins $name/A] max]
+  set clone_delay [expr { $clone_output != "" && $clone_input != "" ? $clone_output - $clone_input : 0.0 }]
   set scale [expr { 1.0 + max(0.0, $wire_delay) / max(1.0, $clone_delay) }]
   set_timing_derate -early -cell_delay [expr { 0.95 * $scale }] [get_cells $name]
   set_timing_derate -late -cell_delay [expr { 1.05 * $scale }] [get_cells $name]
