@@ -15,9 +15,10 @@ The picture is the partition of the current RTL (run eco-3). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
-current RTL), and after routing in
-[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-9, of the RTL
-before commit 1125ba1, drawn by `make image-routed-ofe_top`).
+current RTL), and after detailed routing in
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-8, the
+current RTL before its ECO stage, drawn by the script of `make
+image-routed-ofe_top` from the routed database).
 
 The RTL changed after freeze at commit 1125ba1, which mends the frame
 alignment: the deskew window closes as soon as any antenna has held its
@@ -39,22 +40,37 @@ run before it had failed
 only `record`, because the cell count (19,658 against 19,134) and the wire
 length had moved with the RTL. The project's checks of the partition pass.
 
-The top has not been laid out on the current RTL. Its rebuild from
-synthesis on eco-3's views (`make NUM_CORES=10 final-ofe_top` at commit
-ff7ef74, in this machine's build) had reached its route stage when this
-was written. Its placement reads setup -45.3 ps (TNS -566.5 ps) at SS with
-ideal clocks and a global route without overflow (place-12, `make
-report-ofe_top`), and its clock stage balanced the tree to 828.2 ps at the
-FFT input's registers (777.0 ps on route-7) and ended at setup -20.3 ps and
-hold -38.6 ps after repair (cts-9, placement parasitics, against route-7's
--3.2 and +1.4 ps), so the top is further from closure than before and the
-next work is its route and ECO stages; synthesis counts 110,592 cells (110,410 before, the trim's logic
-adds 182). Every top-level layout and sign-off figure below, final-9 and
-earlier, is of the RTL before commit 1125ba1 (frozen at e7e9a2a), so the
-current top RTL has no routed layout and no sign-off run, and the top is
-not signed off. The ECO scripts of final-9 stay in the tree and run in the
-top's eco stage as before; the top's hand-off views (`make views-ofe_top`,
-`make handoff`) have not run on a routed top yet.
+The top is routed on the current RTL but not signed off. Its rebuild from
+synthesis on eco-3's views (`make final-ofe_top` in this machine's build,
+scripts of commit ff7ef74) counts 110,592 cells at synthesis (110,410
+before, the trim's logic adds 182). Its placement reads setup -45.3 ps (TNS
+-566.5 ps) at SS with ideal clocks and a global route without overflow
+(place-12, `make report-ofe_top`); its clock stage balanced the tree to
+828.2 ps at the FFT input's registers (777.0 ps on route-7) and ended at
+setup -20.3 ps and hold -38.6 ps after repair (cts-9, placement
+parasitics, against route-7's -3.2 and +1.4 ps). The route stage (route-8,
+12 threads) routed globally without overflow and in detail clean after ten
+passes (44,847 router markers after the first, 0 after the tenth) in 3 h
+43 min, more than twice route-7's 1 h 36 min. With the flow's extraction it
+read setup -93.4 ps at SS on 45 endpoints (TNS -1.46 ns) and hold -42.0 ps
+at SS, -23.5 ps at TT and -17.1 ps at FF. The worst setup paths end at FFT
+stage 6's written flags and start at the stage's delay-line registers,
+whose gated clock arrives 154 ps after the capture's (883.6 against
+729.3 ps): the balance chain of BUFx2 cells before the delay line's
+segment gate and its three buffer levels came out slower when routed than
+the clock stage estimated. The ECO stage's threshold-voltage swaps (340,
+SLVT share 11.9%) took this to setup -13.9 ps on 2 endpoints and hold
+-27.4 ps at SS, -15.4 ps at TT and -9.8 ps at FF, one endpoint each (the
+configuration decoder's `clear_ok` from `cfg_data`), in the flow's timing.
+Its insertion step, which adds the delay cells for such port paths, then
+stopped on a fault of its own script (a Tcl domain error on an arrival that
+no path reaches); commit 12072d8 mends it, and the ECO stage was run again
+from its start. Every top-level sign-off figure below, final-9 and earlier,
+is of the RTL before commit 1125ba1 (frozen at e7e9a2a): the current top
+RTL has no final layout, no sign-off run, no hand-off views (`make
+views-ofe_top`, `make handoff`) and no flat timing yet, and the top is not
+signed off. The ECO scripts of final-9 run in the top's eco stage as
+before.
 
 Before the change, the partition was signed off on eco-2 (the route-3
 layout with a hold buffer swapped in at the head of scan_in[0]'s chain,
@@ -180,7 +196,8 @@ to 735.0 x 409.0 um and 77.976 x 77.76 um.
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
-(final-9 and earlier); the partition rows are of eco-3, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
+(final-9 and earlier) except those of place-12, cts-9 and route-8, on the
+current RTL; the partition rows are of eco-3, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
@@ -200,6 +217,7 @@ and is an estimate.
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); insertion step not finished | route-8 | open |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
@@ -248,9 +266,11 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the top's layout and sign-off on the current RTL, whose rebuild had
-reached its route stage (cts-9: setup -20.3 ps, hold -38.6 ps), and with it the top's hand-off
-views, which have not run on a routed top; the top's cell count (110,592
+Open: the top's layout and sign-off on the current RTL, which is routed
+clean (route-8) and whose ECO stage's swaps leave setup -13.9 ps and hold
+-27.4 ps in the flow's timing, with its insertion step, final stage and
+sign-off still to run, and with it the top's hand-off views and flat
+timing, which have not run on a routed top of this RTL; the top's cell count (110,592
 at synthesis against 57,000), the one item that kept the last top layout's
 sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
 final-9), which no mapping or storage change tried reaches
