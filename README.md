@@ -62,6 +62,10 @@ the clock stage estimated. The ECO stage's threshold-voltage swaps (340,
 SLVT share 11.9%) took this to setup -13.9 ps on 2 endpoints and hold
 -27.4 ps at SS, -15.4 ps at TT and -9.8 ps at FF, one endpoint each (the
 configuration decoder's `clear_ok` from `cfg_data`), in the flow's timing.
+The two setup endpoints are the decoder's `commit_ok` and `commit_taken`,
+reached from `cfg_data` ports whose budget refers to a ring register
+clocked at 829.1 ps, while these registers are clocked at 717.9 ps; the
+swaps cannot move that, since the balance chain above them is RVT already.
 Its insertion step, which adds the delay cells for such port paths, then
 stopped on a fault of its own script (a Tcl domain error on an arrival that
 no path reaches); commit 12072d8 mends it, and the ECO stage was run again
