@@ -563,7 +563,7 @@ typical-only views, so every top-level figure is an estimate.
    * - route-8
      - 1125ba1's RTL, scripts of ff7ef74
      - ofe_top
-     - the route stage of place-12's build, resumed on cts-9 by make NUM_CORES=12 final-ofe_top: global route without overflow (212,885 nets, 1,676,623 um, M2 at 16.0% of its capacity), detailed route clean after ten passes (44,847, 6,336, 4,275, 158, 55, 36, 7, 5, 5, 0 router markers) in 3 h 43 min on 12 threads, 33.6 GB at peak (route-7: seven passes from 38,898 in 1 h 36 min); extracted by the flow: the worst setup paths end at FFT stage 6's written flags, launched by the stage's delay-line registers at 883.6 ps of clock latency and captured at 729.3 ps; hold -42.0 ps at SS (cfg_data into u_cfg_decoder/clear_ok), -23.5 ps at TT, -17.1 ps at FF on 99 endpoints; the ECO stage's swaps (340, SLVT share 11.9%) left setup -13.9 ps on 2 endpoints (u_cfg_decoder/commit_ok and commit_taken from cfg_data, clocked at 717.9 ps against the port budget's reference register at 829.1 ps) and hold -27.4 ps at SS, -15.4 ps at TT, -9.8 ps at FF on one endpoint each, and its insertion step stopped in the driver-clone loop with a Tcl domain error on an arrival that no path reaches (mended at 12072d8; run again from its start: the same 340 swaps, 3 driver clones, two of them on scan_en buffer nets that the functional mode leaves untimed, and 13 delay cells, after which the flow read setup -13.7 ps and hold -3.9 ps at SS, +2.2 ps at TT, +3.7 ps at FF; its incremental detailed route was running at the record); picture runs/ofe_top_routed.png of the routed database before the ECO stage
+     - the route stage of place-12's build, resumed on cts-9 by make NUM_CORES=12 final-ofe_top: global route without overflow (212,885 nets, 1,676,623 um, M2 at 16.0% of its capacity), detailed route clean after ten passes (44,847, 6,336, 4,275, 158, 55, 36, 7, 5, 5, 0 router markers) in 3 h 43 min on 12 threads, 33.6 GB at peak (route-7: seven passes from 38,898 in 1 h 36 min); extracted by the flow: the worst setup paths end at FFT stage 6's written flags, launched by the stage's delay-line registers at 883.6 ps of clock latency and captured at 729.3 ps; hold -42.0 ps at SS (cfg_data into u_cfg_decoder/clear_ok), -23.5 ps at TT, -17.1 ps at FF on 99 endpoints; the ECO stage's swaps (340, SLVT share 11.9%) left setup -13.9 ps on 2 endpoints (u_cfg_decoder/commit_ok and commit_taken from cfg_data, clocked at 717.9 ps against the port budget's reference register at 829.1 ps) and hold -27.4 ps at SS, -15.4 ps at TT, -9.8 ps at FF on one endpoint each, and its insertion step stopped in the driver-clone loop with a Tcl domain error on an arrival that no path reaches (mended at 12072d8; run again from its start: the same 340 swaps, 3 driver clones, two of them on scan_en buffer nets that the functional mode leaves untimed, and 13 delay cells, after which the flow read setup -13.7 ps and hold -3.9 ps at SS, +2.2 ps at TT, +3.7 ps at FF; its incremental detailed route stopped in its first pass with DRT-1231 at the scan enable pin of g_ring[0].u_ring/pack_low[111], and the stage failed after 4,663 s); picture runs/ofe_top_routed.png of the routed database before the ECO stage
      - -93.4 (flow's extraction, 45 endpoints)
      - -1,457.3 (flow's extraction)
      - -42.0 (flow's extraction)

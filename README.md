@@ -72,8 +72,13 @@ no path reaches); commit 12072d8 mends it, and the ECO stage was run again
 from its start: the same 340 swaps, then 3 driver clones and 13 delay
 cells, after which the flow's timing read setup -13.7 ps and hold -3.9 ps
 at SS (the decoder's `layout_ok` and `commit_ok` short of their hold
-targets), +2.2 ps at TT and +3.7 ps at FF; its incremental detailed route
-was running when this was written. Every top-level sign-off figure below, final-9 and earlier,
+targets), +2.2 ps at TT and +3.7 ps at FF. Its incremental detailed route
+then stopped in its first pass with DRT-1231 (no access point at the scan
+enable pin of `g_ring[0].u_ring/pack_low[111]`), after 78 min of the
+stage, so the ECO stage has no result on route-8 yet: two of the clones
+sit on scan_en buffer nets, which the step should not have taken, and the
+router's stop on an access point needs the wires of the named pin's nets
+destroyed and the route run again; neither is written yet. Every top-level sign-off figure below, final-9 and earlier,
 is of the RTL before commit 1125ba1 (frozen at e7e9a2a): the current top
 RTL has no final layout, no sign-off run, no hand-off views (`make
 views-ofe_top`, `make handoff`) and no flat timing yet, and the top is not
@@ -225,7 +230,7 @@ and is an estimate.
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); after its 3 clones and 13 delay cells, before their route: setup -13.7 ps, hold -3.9 / +2.2 / +3.7 ps | route-8 | open |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); after its 3 clones and 13 delay cells, before their route: setup -13.7 ps, hold -3.9 / +2.2 / +3.7 ps; its incremental route stopped with DRT-1231 | route-8 | open |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
