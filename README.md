@@ -75,10 +75,11 @@ at SS (the decoder's `layout_ok` and `commit_ok` short of their hold
 targets), +2.2 ps at TT and +3.7 ps at FF. Its incremental detailed route
 then stopped in its first pass with DRT-1231 (no access point at the scan
 enable pin of `g_ring[0].u_ring/pack_low[111]`), after 78 min of the
-stage, so the ECO stage has no result on route-8 yet: two of the clones
-sit on scan_en buffer nets, which the step should not have taken, and the
-router's stop on an access point needs the wires of the named pin's nets
-destroyed and the route run again; neither is written yet. Every top-level sign-off figure below, final-9 and earlier,
+stage, so the ECO stage has no result on route-8 yet. Two of the clones
+sit on scan_en buffer nets whose far pins read 322.8 and 332.7 ps of slew;
+whether the stop comes from them is not traced. A router stop on an access
+point has been cleared elsewhere by destroying the wires of the named
+pin's nets and routing again, which the step does not do yet. Every top-level sign-off figure below, final-9 and earlier,
 is of the RTL before commit 1125ba1 (frozen at e7e9a2a): the current top
 RTL has no final layout, no sign-off run, no hand-off views (`make
 views-ofe_top`, `make handoff`) and no flat timing yet, and the top is not
