@@ -276,7 +276,8 @@ reserved bit set is ignored and sets flag 0.
      - bits 31:28 = 1
      - 27 carrier, 26:25 size code (3 is out of range), 24:16 normal CP
        length (8 to 511), 15:9 long CP extra length, 8:3 symbols per half
-       subframe (1 to 63), 2:0 reserved
+       subframe (1 to 63), 2:0 reserved. A commit needs a long enough
+       prefix of symbol 0 (see below).
    * - Layout
      - bits 31:28 = 2
      - 27:20 antenna enable mask, 19 two carriers, 18:0 reserved
@@ -293,7 +294,14 @@ frame start, in every unit at once. An antenna that a new enable mask
 disables gives no symbol of the frame that starts then, and one that it
 enables joins at a later frame start. A commit with two carriers and a
 4,096-point carrier, or with no antenna enabled, is rejected: the staged
-copy is kept, the active settings stay, and flag 6 is set. A rejected
+copy is kept, the active settings stay, and flag 6 is set. A commit is
+rejected in the same way when the prefix of symbol 0 (normal CP plus long
+CP extra) is too short for the latency trim that follows a frame start.
+With one carrier, carrier 0's prefix must be at least
+2 x (``DESKEW_DEPTH`` - 6) + 8 samples, which is 92 at the default depth
+of 48. With two carriers, each carrier's prefix must be at least
+``DESKEW_DEPTH`` - 2 samples, which is 46. Every supported set-up meets
+this at every allowed depth. A rejected
 commit leaves an accepted one that waits for its frame start in place. An
 accepted
 commit takes a copy of the staged settings, so staged words written after
@@ -451,7 +459,10 @@ The deskew window opens when the first enabled antenna comes to hold a
 marker at the head of its deskew buffer. While any enabled antenna is
 aligned, only an aligned antenna opens it, so a marker that arrives after a
 frame start waits for the next window and cannot end the frame of the
-others. It closes when every enabled antenna holds one, or 10 x
+others. No window opens in the 4 core cycles from a frame start, until the
+antennas that it released show aligned, so a marker that arrives in those
+cycles is left out of that frame start and cannot end its frame either. It
+closes when every enabled antenna holds one, or 10 x
 (DESKEW_DEPTH - 8) + 5 core cycles after it opened, or as soon as any
 enabled antenna holds its marker with DESKEW_DEPTH - 7 entries in its
 buffer, that is DESKEW_DEPTH - 8 lane cycles after the marker arrived. The
@@ -470,20 +481,20 @@ prefix (with two carriers, of the shorter of the two). The scheduler
 discards these samples like the rest of the prefix. The participant with
 the latest marker therefore comes back to 4 or 5 entries at a tick within
 the prefix of symbol 0, whatever the window waited for, and the others hold
-that plus their lead. A wait longer than the prefix allows is trimmed over
-the next frame starts. With a prefix of symbol 0 shorter than 10 samples,
-which no supported set-up has, nothing is trimmed, and an antenna that
-rejoins ahead of the others has only the headroom that their latency
-leaves.
+that plus their lead. The prefix that a commit requires holds the longest
+trim, from the fullest buffer that a frame start allows down to 4 entries.
 
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the
 arrival times of the markers at the pins, and within it the fullest buffer
 at a frame start holds at most DESKEW_DEPTH - 2 entries. This holds at the
 first alignment and for an antenna that rejoins aligned antennas, on
-either side of them, whatever made it miss a frame start. An antenna whose
-marker arrives one lane cycle or more after the tolerance is left out,
-shown as not aligned, sets flag 5, and tries again at the next frame. One
-whose marker arrives earlier than the tolerance allows is taken as long as
+either side of them, whatever made it miss a frame start. At the first
+alignment, an antenna whose marker arrives one lane cycle or more after the
+tolerance is left out, shown as not aligned, sets flag 5, and tries again at
+the next frame. At a rejoin the window stays open at least until the aligned
+antennas hold their markers, so a later antenna that holds its marker by
+then is taken, which can be up to 4 lane cycles after the tolerance. One
+that does not is left out in the same way. One whose marker arrives earlier than the tolerance allows is taken as long as
 its buffer does not overflow before the frame start, which can hold up to
 3 lane cycles beyond the tolerance. Otherwise it overflows in Hold, sets
 flag 5 and tries again at the next frame. In either case the aligned

@@ -164,9 +164,20 @@ overflows. The trim reads the surplus of every participant out of the
 prefix of symbol 0 in extra ticks that the symbol controller gives halfway
 between two ticks, so the participant with the latest marker holds 4 or 5
 entries at a tick after every frame start, as after the first alignment.
+The trim may read the prefix of symbol 0 less 8 samples (with two carriers,
+twice the shorter prefix less 8), one sample per extra tick and one per
+tick between them, so the decoder rejects a commit whose prefix cannot
+hold the DESKEW_DEPTH - 6 extra reads that the fullest buffer needs.
 A frame start that waited for a missing antenna therefore leaves the full
 tolerance to an antenna that rejoins ahead of the others. The symbol
 timing counts the extra samples with the others.
+
+The release reaches ``status_aligned`` at the symbol controller 3 cycles
+after ``align_frame_start``, through the feed register, the deskew's state
+flop and the feed register back. The controller opens no window in the 4
+cycles from the frame start, so an antenna that comes to hold its marker
+then, while no antenna shows aligned yet, cannot stop the symbol timing of
+the frame that has just started.
 
 Scheduler
 ~~~~~~~~~
@@ -626,7 +637,11 @@ Known limits
 ------------
 
 A two-carrier layout allows at most 2,048 points per carrier, and a commit
-that asks for more is rejected. The skew tolerance is DESKEW_DEPTH - 8 lane
+that asks for more is rejected. A commit is also rejected when the prefix
+of symbol 0 is shorter than the latency trim needs, which is
+2 x (DESKEW_DEPTH - 6) + 8 samples with one carrier and DESKEW_DEPTH - 2
+with two. The block therefore takes no numerology in which a wait for a
+missing antenna would outlast the trim. The skew tolerance is DESKEW_DEPTH - 8 lane
 cycles. A slip of one sample on an aligned lane without a reset is seen
 only when its next marker reaches the head of its buffer. The lane is then
 realigned at that frame start and flag 7 is set, but the symbols of the

@@ -347,8 +347,18 @@ def decode_config(word):
     return {"kind": "bad", "reason": "unknown code %d" % code}
 
 
+# The trim after a frame start reads prefix samples of symbol 0 only, two of
+# them for each extra read, and must be able to bring a participant from
+# DESKEW_DEPTH - 2 entries down to the release margin. A shorter prefix of
+# symbol 0 is rejected at the commit.
 def settings_consistent(settings):
-    return not (settings["two_carriers"] and 2 in settings["size"]) and settings["enable"] != 0
+    prefix = symbol_zero_prefix(settings)
+    if settings["two_carriers"]:
+        short = min(prefix) < DESKEW_DEPTH - 2
+    else:
+        short = prefix[0] < 2 * (DESKEW_DEPTH - 6) + TRIM_KEEP
+    return (not (settings["two_carriers"] and 2 in settings["size"]) and not short
+            and settings["enable"] != 0)
 
 
 class Config:
@@ -465,8 +475,12 @@ def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_D
 
 # Latency trim
 
+def symbol_zero_prefix(settings):
+    return [settings["cp_normal"][carrier] + settings["cp_extra"][carrier] for carrier in (0, 1)]
+
+
 def trim_budget(settings):
-    prefix = [settings["cp_normal"][carrier] + settings["cp_extra"][carrier] for carrier in (0, 1)]
+    prefix = symbol_zero_prefix(settings)
     if settings["two_carriers"]:
         return 2 * min(prefix) - TRIM_KEEP
     return prefix[0] - TRIM_KEEP

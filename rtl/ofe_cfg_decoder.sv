@@ -61,6 +61,16 @@ module ofe_cfg_decoder
   localparam logic [3:0] CODE_CLEAR = 4'd4;
   localparam logic [4:0] QUEUE_FULL = 5'd16;
 
+  // Shortest prefix of symbol 0 that lets the trim after a frame start read
+  // a participant down from DESKEW_DEPTH - 2 entries, the fullest buffer that
+  // a frame start allows, to the release margin of 4 entries. The trim reads
+  // a prefix sample of symbol 0 in each extra read and in each tick between
+  // two of them, and keeps the last 8 samples of that prefix (with two
+  // carriers, the samples of both count, and the shorter prefix sets the
+  // limit). A commit with a shorter prefix is rejected.
+  localparam int PREFIX_ONE = 2 * (DESKEW_DEPTH - 6) + 8;
+  localparam int PREFIX_TWO = DESKEW_DEPTH - 2;
+
   logic        ready;
   logic        ready_taken;
   logic        valid_taken;
@@ -81,6 +91,9 @@ module ofe_cfg_decoder
   settings_t   staged;
   logic [1:0]  staged_large;
   logic        staged_enabled;
+  logic        staged_short_one;
+  logic [1:0]  staged_short_two;
+  logic [9:0]  word_prefix;
   logic        staged_ok;
   settings_t   pending;
   settings_t   pending_next;
@@ -156,7 +169,9 @@ module ofe_cfg_decoder
   assign clear_status = word_valid && clear_ok;
 
   // Check the staged copy on a commit
-  assign staged_ok = !(staged.two_carriers && staged_large != '0) && staged_enabled;
+  assign staged_ok = !(staged.two_carriers && staged_large != '0)
+                  && !(staged.two_carriers ? staged_short_two != '0 : staged_short_one)
+                  && staged_enabled;
   assign commit_accepted = commit_taken && ready_taken && staged_ok;
   assign commit_rejected = word_valid && commit_ok && !staged_ok;
 
@@ -181,12 +196,22 @@ module ofe_cfg_decoder
   end
 
   // Keep the commit checks of the staged copy beside the commit decode
+  // The prefix of symbol 0 is normal CP plus long CP extra. With one carrier
+  // only carrier 0's counts.
+  assign word_prefix = {1'b0, word[24:16]} + {3'd0, word[15:9]};
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       staged_large <= 2'b01;
+      staged_short_one <= 1'b0;
+      staged_short_two <= 2'b00;
       staged_enabled <= 1'b1;
     end else if (word_valid && numerology_ok) begin
       staged_large[word[27]] <= word[26:25] == SIZE_4096;
+      if (!word[27]) begin
+        staged_short_one <= word_prefix < 10'(PREFIX_ONE);
+      end
+      staged_short_two[word[27]] <= word_prefix < 10'(PREFIX_TWO);
     end else if (word_valid && layout_ok) begin
       staged_enabled <= word[27:20] != '0;
     end

@@ -46,6 +46,10 @@ module ofe_symbol_ctrl
   // Prefix samples of symbol 0 left untrimmed, so that the phase search of
   // symbol 0 still ends within its prefix
   localparam int TRIM_KEEP = 8;
+  // A release reaches the antennas' aligned flags through the feed register
+  // to the partition, the deskew's state flop and the feed register back, so
+  // the released antennas show aligned 3 cycles after the frame start
+  localparam int SETTLE_CYCLES = 4;
 
   typedef enum logic [1:0] {
     WINDOW_IDLE,
@@ -72,6 +76,8 @@ module ofe_symbol_ctrl
   logic [7:0]              holding_rise;
   logic [7:0]              openers;
   logic                    window_opening;
+  logic [2:0]              settle_count;
+  logic                    settling;
   logic                    window_closing;
   logic [7:0]              participants;
   logic [7:0]              taking_part;
@@ -137,7 +143,8 @@ module ofe_symbol_ctrl
   // Each participant that is still aligned reads one more entry between two
   // ticks while every one of them shows a spare entry, so the participant
   // with the latest marker comes back to the release margin whatever the
-  // window waited for. Only prefix samples of symbol 0 are read this way.
+  // window waited for. Only prefix samples of symbol 0 are read this way;
+  // the decoder accepts only a prefix long enough for the whole trim.
   assign trimming = trim_set & aligned & antenna_enable;
   assign trim_tick = trim_run
                   && tick_count == TICK_WIDTH'(TRIM_DECIDE)
@@ -183,10 +190,24 @@ module ofe_symbol_ctrl
   // A rising edge is used, so antennas that still hold just after a frame
   // start do not open the next window, whatever their latency.
   // While any antenna is aligned only aligned antennas open it, so a marker
-  // arriving after a frame start cannot end the frame of the others.
+  // arriving after a frame start cannot end the frame of the others. No
+  // window opens from the frame start until the released antennas show
+  // aligned, so a marker arriving in those cycles cannot end that frame
+  // either, whether or not another antenna was aligned before.
   assign holding_rise = align_holding & ~holding_previous;
   assign openers = (aligned & antenna_enable) != '0 ? aligned & antenna_enable : antenna_enable;
-  assign window_opening = window_state == WINDOW_IDLE && (holding_rise & openers) != '0;
+  assign settling = settle_count != '0;
+  assign window_opening = window_state == WINDOW_IDLE && !settling && (holding_rise & openers) != '0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      settle_count <= '0;
+    end else if (starting) begin
+      settle_count <= 3'(SETTLE_CYCLES);
+    end else if (settling) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin

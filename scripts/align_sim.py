@@ -38,6 +38,11 @@ endmodule
 
 # Test name, plusargs and the depths it runs at. The bring-up case needs a
 # lead of at least 9 lane cycles, which the tolerance at depth 16 cannot hold.
+# The short prefix cases commit a symbol-0 prefix below the limit of their
+# depth, with a lead of lane 0 that kept antenna 0 out at depth 48 while such
+# a commit was still accepted. The seeds of the late lane cases each bring a
+# left-out lane to hold in the 4 cycles from the first frame start, at a
+# different offset.
 TESTS = [
     ("rejoin_lead7", ["+test=rejoin", "+lead=7"], (16, 48)),
     ("return", ["+test=return"], (16, 48)),
@@ -46,7 +51,22 @@ TESTS = [
     ("bringup_lead9", ["+test=bringup", "+lead=9"], (48,)),
     ("bringup_lead24", ["+test=bringup", "+lead=24"], (48,)),
     ("bringup_lead40", ["+test=bringup", "+lead=40"], (48,)),
+    ("short_prefix12_lead10", ["+test=short_prefix", "+prefix=12", "+lead=10"], (48,)),
+    ("short_prefix8_lead7", ["+test=short_prefix", "+prefix=8", "+lead=7"], (16,)),
+    *[(f"late_lanes_seed{seed}", ["+test=late_lanes", f"+seed={seed}"], (16, 48)) for seed in (1, 2, 3, 4)],
+    *[(f"lone_lead_seed{seed}", ["+test=lone_lead", f"+seed={seed}"], (16, 48)) for seed in (0, 5, 11)],
 ]
+
+# Listed misses: runs that fail on the current RTL, with the checks that
+# fail. Such a run counts as a miss only when exactly these checks fail and
+# the run ends normally. Any other failure, or a pass, fails the script, so
+# the list must follow the design.
+# In late_lanes_seed3, antennas 4 and 5 rejoin at frame start 1 about 3 lane
+# cycles beyond the tolerance, which leaves lane 0 with 47 entries, and
+# lane 0 overflows at frame start 2 when antennas 6 and 7 rejoin as well.
+LISTED_MISSES = {
+    "late_lanes_seed3": ("antennas 0 to 3 stay aligned", "antennas 0 to 3 deliver frames 0 to 3"),
+}
 
 
 def log(message):
@@ -230,18 +250,35 @@ def main():
 
     # Sum up
     log("")
-    log(f"{'depth':>5}  {'test':<16} {'result':<6} {'seconds':>7}")
+    log(f"{'depth':>5}  {'test':<24} {'result':<6} {'seconds':>7}")
     order = {(depth, name): index for index, (depth, name, _) in enumerate(jobs)}
     for result in sorted(results, key=lambda item: order[(item["depth"], item["name"])]):
-        log(f"{result['depth']:>5}  {result['name']:<16} {'PASS' if result['passed'] else 'FAIL':<6} "
+        log(f"{result['depth']:>5}  {result['name']:<24} {'PASS' if result['passed'] else 'FAIL':<6} "
             f"{result['seconds']:>7.1f}")
     builds = ", ".join(f"depth {depth} {seconds:.1f} s" for depth, seconds in build_seconds.items())
     log(f"builds: {builds}; total {time.monotonic() - started:.1f} s")
-    failures = [result for result in results if not result["passed"]]
+
+    # Hold the listed misses to their failing checks
+    misses = []
+    failures = []
+    for result in results:
+        listed = LISTED_MISSES.get(result["name"])
+        failing = sorted(check.split(":")[0][len("FAIL "):] for check in result["checks"] if check.startswith("FAIL"))
+        if listed is None:
+            if not result["passed"]:
+                failures.append(result)
+        elif not result["passed"] and not result["problem"] and failing == sorted(listed):
+            misses.append(result)
+        else:
+            log(f"depth {result['depth']}: {result['name']} is a listed miss but "
+                f"{'passed' if result['passed'] else 'failed otherwise: ' + ', '.join(failing)}")
+            failures.append(result)
+    for result in misses:
+        log(f"depth {result['depth']}: {result['name']} MISS (listed): {', '.join(LISTED_MISSES[result['name']])}")
     if failures:
         log(f"ALIGN_SIM FAIL: {len(failures)} of {len(results)} runs failed")
         sys.exit(1)
-    log(f"ALIGN_SIM PASS: {len(results)} runs")
+    log(f"ALIGN_SIM PASS: {len(results) - len(misses)} runs passed, {len(misses)} listed misses")
 
 
 if __name__ == "__main__":

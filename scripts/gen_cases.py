@@ -1267,23 +1267,38 @@ def resets():
     run.check(start[first + 3] + 2000)
     run.word(round(start[first + 3]) + 2500, CLEAR)
 
-    # From frame 17 on, a symbol 0 prefix of 40 samples holds each trim to
-    # 32 samples, 16 of them extra reads. Lane 5 is reset in frame 16 and
-    # comes back 43 lane cycles behind the others, beyond the tolerance, so
-    # it is left out of every later frame start while each window waits for
-    # it and the others keep up to 25 entries after the trim. Lane 2 is
-    # reset in frame 17 and comes back 14 lane cycles ahead of them, which
-    # fits only when the trim of frame 17 ran to its budget.
+    # From frame 17 on, a symbol 0 prefix of 92 samples, the shortest that
+    # one carrier accepts, lets each trim read 84 samples. A prefix of 40
+    # samples is committed first and must be rejected. Lane 5 is reset in
+    # frame 16 and comes back 43 lane cycles behind the others, beyond the
+    # tolerance, so it is left out of every later frame start. The window of
+    # frame 17 waits for it until the others are deep, and the trim then
+    # reads 32 extra samples to bring them back to the release margin. Lane
+    # 2 is reset in frame 17 and comes back 36 lane cycles ahead of them,
+    # which fits only when that trim ran to within a few entries of the
+    # margin.
     late = 5
     early = 2
-    numerology = (0, 8, 32, 14)
+    lead = 36
+
+    # Reset lane 3 with lane 5 and bring it back 3 lane cycles behind the
+    # others, so that it is the emptiest lane when the trim of frame 17 ends.
+    # Its writes fall 3 cycles after the status sample that the trim decides
+    # on, while those of lanes 0 to 2 fall within 2 cycles of it.
+    trailing = 3
+    short = (0, 8, 32, 14)
+    numerology = (0, 8, 84, 14)
     label = len(lengths)
-    run.word(round(start[label - 1]) + 3000, numerology_word(0, numerology))
+    run.word(round(start[label - 1]) + 3000, numerology_word(0, short))
     run.word(round(start[label - 1]) + 3001, COMMIT)
-    run.lane_reset(1 << late, start[label - 1] + TICK * frame * 0.5, 6 * TICK)
+    run.check(start[label - 1] + 3400)
+    run.word(round(start[label - 1]) + 3500, numerology_word(0, numerology))
+    run.word(round(start[label - 1]) + 3501, COMMIT)
+    run.lane_reset((1 << late) | (1 << trailing), start[label - 1] + TICK * frame * 0.5, 6 * TICK)
     run.lanes[late].stream(TOLERANCE + 3)
+    run.lanes[trailing].stream(3)
     for lane in run.lanes:
-        lane.stream(frame_length(numerology, 1) - (14 if lane.index == early else 0), label=label)
+        lane.stream(frame_length(numerology, 1) - (lead if lane.index == early else 0), label=label)
         lane.stream(frame_length(numerology, 1), label=label + 1)
         lane.stream(800, label=label + 2)
     later = [run.marker_time(k) for k in range(label, label + 3)]

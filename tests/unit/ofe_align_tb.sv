@@ -16,7 +16,10 @@ module ofe_align_tb;
 
   // one 1,024-point carrier, two symbols per frame, long CP on symbol 0
   localparam int CP_NORMAL = 72;
-  localparam int CP_EXTRA = 8;
+  // Symbol 0's prefix is set to the shortest that a commit accepts for the
+  // latency trim at this depth, and to 80 samples where that limit is lower.
+  localparam int SHORTEST_PREFIX = 2 * (DESKEW_DEPTH - 6) + 8;
+  localparam int CP_EXTRA = SHORTEST_PREFIX >= 80 ? SHORTEST_PREFIX - CP_NORMAL : 8;
   localparam int HALF_SYMBOLS = 2;
   localparam int POINTS = 1024;
   localparam int SYMBOLS = 2;
@@ -143,6 +146,8 @@ module ofe_align_tb;
   // test set-up
   string test_name;
   int lead;
+  int short_prefix;
+  int seed;
   int judged_frames;
 
   // Lane n sends stream position k - delay on lane cycle k, with markers at
@@ -200,6 +205,10 @@ module ofe_align_tb;
   logic [15:0] drop_value;
   logic [7:0] aligned_previous = '0;
   logic [7:0] flags_previous = '0;
+  longint first_start = -1;
+  logic [7:0] first_release;
+  longint hold_rise [8];
+  logic [7:0] holding_previous = '0;
 
   function automatic int bit_reverse(input int value, input int width);
     int result;
@@ -268,6 +277,16 @@ module ofe_align_tb;
     return $sformatf("cfg_flags %02h (flag 4 %0d, flag 5 %0d)", flags, flags[4], flags[5]);
   endfunction
 
+  // place a lane's frame-0 marker, in twentieths of a lane cycle
+  function automatic void arrive(input int n, input int position);
+    delay[n] = position / 20;
+    phase[n] = 0.05 * real'(position % 20);
+  endfunction
+
+  function automatic int arrival(input int n);
+    return 20 * delay[n] + $rtoi(phase[n] * 20.0 + 0.5);
+  endfunction
+
   // read the test
 
   initial begin
@@ -276,6 +295,12 @@ module ofe_align_tb;
     end
     if (!$value$plusargs("lead=%d", lead)) begin
       lead = test_name == "bringup" ? 9 : 7;
+    end
+    if (!$value$plusargs("prefix=%d", short_prefix)) begin
+      short_prefix = 12;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
     end
 
     for (int n = 0; n < 8; n++) begin
@@ -286,6 +311,7 @@ module ofe_align_tb;
       reset_start[n] = NEVER;
       reset_end[n] = NEVER;
       lane_iq[n] = '0;
+      hold_rise[n] = -1;
     end
     foreach (expect_table[n, f, j]) begin
       expect_table[n][f][j] = DONT_CARE;
@@ -298,7 +324,7 @@ module ofe_align_tb;
 
     // set up the lanes
     case (test_name)
-      "rejoin", "bringup": begin
+      "rejoin", "bringup", "short_prefix": begin
         // Lane 0 leads the latest of lanes 1 to 7 by exactly the lead, so no
         // pair of lanes is further apart than the lead.
         for (int n = 1; n < 8; n++) begin
@@ -306,7 +332,7 @@ module ofe_align_tb;
         end
         phase[0] = phase[7];
         delay[0] = BASE - lead;
-        if (test_name == "rejoin") begin
+        if (test_name != "bringup") begin
           reset_start[0] = delay[0] + FRAME_LENGTH - 10;
           reset_end[0] = reset_start[0] + 20;
         end else begin
@@ -327,6 +353,29 @@ module ofe_align_tb;
         gap_length[7] = TOLERANCE + 4;
         judged_frames = 6;
       end
+      "late_lanes": begin
+        // Lane 1 trails lane 0 by the tolerance less up to a quarter cycle,
+        // lanes 2 and 3 lie between them, and lanes 4 to 7 trail lane 1 by 3
+        // to 4 lane cycles. Positions are in twentieths of a lane cycle, which
+        // keeps every lane edge clear of the core edges.
+        arrive(0, 20 * (BASE - TOLERANCE) + (7 * seed) % 20);
+        arrive(1, arrival(0) + 20 * TOLERANCE - seed % 6);
+        arrive(2, arrival(0) + 20 * TOLERANCE / 3 + (3 * seed) % 20);
+        arrive(3, arrival(0) + 40 * TOLERANCE / 3 + (11 * seed) % 20);
+        for (int n = 4; n < 8; n++) begin
+          arrive(n, arrival(1) + 60 + 5 * (n - 4) + (3 * seed) % 5);
+        end
+        judged_frames = 4;
+      end
+      "lone_lead": begin
+        // Lane 0 leads every other lane by 1 to 1.5 lane cycles beyond the
+        // tolerance
+        arrive(0, 20 * (BASE - TOLERANCE - 1) + (7 * seed) % 20);
+        for (int n = 1; n < 8; n++) begin
+          arrive(n, arrival(0) + 20 * (TOLERANCE + 1) + (7 * seed + 3 * n) % 11);
+        end
+        judged_frames = 4;
+      end
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("ALIGN FAIL %s", test_name);
@@ -336,6 +385,8 @@ module ofe_align_tb;
 
     $display("test %s: DESKEW_DEPTH %0d, tolerance %0d lane cycles, frames of %0d lane cycles, %0d judged", test_name,
              DESKEW_DEPTH, TOLERANCE, FRAME_LENGTH, judged_frames);
+    $display("numerology: normal CP %0d, long CP extra %0d, symbol 0 prefix %0d, seed %0d", CP_NORMAL, CP_EXTRA,
+             CP_NORMAL + CP_EXTRA, seed);
     for (int n = 0; n < 8; n++) begin
       $display("lane %0d: marker %0.2f lane cycles after lane 0 before any gap, phase %0.2f", n,
                real'(delay[n] - delay[0]) + phase[n] - phase[0], phase[n]);
@@ -465,7 +516,42 @@ module ofe_align_tb;
       aligned_break = cycle;
       aligned_break_value = cfg_aligned;
     end
+    watch_first_start();
   endtask
+
+  // Follow the core's own frame start and holding flags around the first
+  // alignment. These are internal nets of ofe_top, used for the log only.
+  task automatic watch_first_start();
+    if (first_start < 0 && dut.align_frame_start) begin
+      first_start = cycle;
+      first_release = dut.align_release;
+      $display("cycle %0d: first align_frame_start, align_release %02h", cycle, first_release);
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (dut.align_holding[n] && !holding_previous[n] && hold_rise[n] < 0) begin
+        hold_rise[n] = cycle;
+        $display("cycle %0d: lane %0d holds its first marker", cycle, n);
+      end
+    end
+    holding_previous = dut.align_holding;
+  endtask
+
+  // name the lanes left out that came to hold in the 4 cycles from the first
+  // frame start
+  function automatic string hazard_text();
+    string text;
+    text = "";
+    for (int n = 0; n < 8; n++) begin
+      if (!first_release[n] && hold_rise[n] >= first_start && hold_rise[n] < first_start + 4) begin
+        text = {text, $sformatf(" lane %0d at +%0d", n, hold_rise[n] - first_start)};
+      end
+    end
+    if (first_start < 0) begin
+      return "no frame start";
+    end
+    return text == "" ? "no lane holds in the 4 cycles from the first frame start"
+                      : {"holding in the 4 cycles from the first frame start:", text};
+  endfunction
 
   // output symbols
 
@@ -637,8 +723,9 @@ module ofe_align_tb;
     join_none
 
     case (test_name)
-      "rejoin": run_rejoin();
+      "rejoin", "short_prefix": run_rejoin();
       "bringup": run_bringup();
+      "late_lanes", "lone_lead": run_late();
       default: run_return();
     endcase
   endtask
@@ -649,7 +736,11 @@ module ofe_align_tb;
   endtask
 
   task automatic run_rejoin();
-    plan_checks(10);
+    bit short_commit;
+    logic [31:0] short_numerology;
+
+    short_commit = test_name == "short_prefix";
+    plan_checks(short_commit ? 12 : 10);
     expect_frames(0, 0, 0, DONT_CARE);
     expect_table[0][0][0] = REQUIRED;
     expect_frames(0, 1, 1, FORBIDDEN);
@@ -663,6 +754,24 @@ module ofe_align_tb;
     judge("frame start 0 takes all eight", cfg_aligned == 8'hff,
           $sformatf("cycle %0d: cfg_aligned %02h, expected ff", cycle, cfg_aligned));
     send(marker_cycle(0) + lane_cycles(600), CLEAR);
+
+    // Commit a prefix too short for the trim once the clear has passed, so
+    // that flag 6 can only come from this commit. The lanes keep sending the
+    // bench numerology.
+    if (short_commit) begin
+      judge("bench numerology accepted", !cfg_flags[6],
+            $sformatf("cycle %0d: %s, prefix %0d, flag 6 expected 0", cycle, flag_text(cfg_flags),
+                      CP_NORMAL + CP_EXTRA));
+      short_numerology = (32'd1 << 28) | (32'd8 << 16) | (32'(short_prefix - 8) << 9) | (32'(HALF_SYMBOLS) << 3);
+      send(marker_cycle(0) + lane_cycles(700), short_numerology);
+      send(marker_cycle(0) + lane_cycles(700) + 1, COMMIT);
+      $display("cycle %0d: commit of normal CP 8, extra %0d (prefix %0d) queued for cycle %0d", cycle,
+               short_prefix - 8, short_prefix, marker_cycle(0) + lane_cycles(700) + 1);
+      wait_cycle(marker_cycle(0) + lane_cycles(800));
+      judge("short prefix commit rejected", cfg_flags[6] && !cfg_flags[0],
+            $sformatf("cycle %0d: %s, flag 6 %0d, flag 0 %0d, expected 1 and 0", cycle, flag_text(cfg_flags),
+                      cfg_flags[6], cfg_flags[0]));
+    end
 
     wait_cycle(marker_cycle(1) + lane_cycles(300));
     judge("frame start 1 without antenna 0", cfg_aligned == 8'hfe && cfg_flags[5],
@@ -794,6 +903,66 @@ module ofe_align_tb;
     judge_unexpected();
     finish_run();
   endtask
+
+  task automatic run_late();
+    int last_early;
+    logic [7:0] early;
+    string others;
+
+    plan_checks(8);
+    last_early = test_name == "late_lanes" ? 3 : 0;
+    early = 8'hff >> (7 - last_early);
+    others = $sformatf("antennas %0d to 7", last_early + 1);
+    for (int n = 0; n < 8; n++) begin
+      expect_frames(n, 0, n <= last_early ? judged_frames - 1 : 0, n <= last_early ? REQUIRED : FORBIDDEN);
+    end
+    outstanding = required_count(0, 7);
+
+    wait_cycle(marker_cycle(0) + lane_cycles(300));
+    judge($sformatf("frame start 0 leaves out %s", others), cfg_aligned == early && cfg_flags[5],
+          $sformatf("cycle %0d: cfg_aligned %02h, expected %02h, %s, flag 5 expected 1, %s", cycle, cfg_aligned, early,
+                    flag_text(cfg_flags), hazard_text()));
+    watch_mask = early;
+    watch_from = cycle;
+    watch_aligned = 1'b1;
+    send(marker_cycle(0) + lane_cycles(600), CLEAR);
+
+    // The late antennas can join at a later frame start. Each frame an
+    // antenna shows aligned for must then be delivered, and no other.
+    for (int f = 1; f < judged_frames; f++) begin
+      wait_cycle(marker_cycle(f) + lane_cycles(300));
+      $display("cycle %0d: after frame start %0d cfg_aligned %02h, %s", cycle, f, cfg_aligned, flag_text(cfg_flags));
+      for (int n = last_early + 1; n < 8; n++) begin
+        expect_frames(n, f, f, cfg_aligned[n] ? REQUIRED : FORBIDDEN);
+        outstanding += int'(cfg_aligned[n]) * SYMBOLS;
+      end
+      send(marker_cycle(f) + lane_cycles(600), CLEAR);
+    end
+
+    wait_end();
+    judge_aligned_kept($sformatf("antennas 0 to %0d stay aligned", last_early), watch_from);
+    judge_drops();
+    judge($sformatf("antennas 0 to %0d deliver frames 0 to %0d", last_early, judged_frames - 1),
+          all_seen(0, last_early),
+          $sformatf("%0d required, %s", required_count(0, last_early), missing_list(0, last_early)));
+    judge($sformatf("no symbol of %s in frame 0", others), seen_count_range(last_early + 1, 7, 0, 0) == 0,
+          $sformatf("%0d symbols of %s in frame 0", seen_count_range(last_early + 1, 7, 0, 0), others));
+    judge($sformatf("%s deliver the frames they are aligned for", others), all_seen(last_early + 1, 7),
+          $sformatf("%0d required, %s", required_count(last_early + 1, 7), missing_list(last_early + 1, 7)));
+    judge_values();
+    judge_unexpected();
+    finish_run();
+  endtask
+
+  function automatic int seen_count_range(input int first_antenna, input int last_antenna, input int first,
+                                          input int last);
+    int count;
+    count = 0;
+    for (int n = first_antenna; n <= last_antenna; n++) begin
+      count += seen_count(n, first, last);
+    end
+    return count;
+  endfunction
 
   function automatic int seen_count(input int antenna, input int first, input int last);
     int count;
