@@ -570,6 +570,16 @@ typical-only views, so every top-level figure is an estimate.
      - 0 (global route)
      - 0 router violations
      - not recorded
+   * - place-13
+     - f624756
+     - ofe_top
+     - make NUM_CORES=12 final-ofe_top in this machine's build on eco-3's views, started from synthesis on the RTL that rejects a short prefix of symbol 0 and opens no window in the 4 cycles from a frame start; still in placement when this table was written
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.

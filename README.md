@@ -15,9 +15,9 @@ The picture is the partition of the current RTL (run eco-3). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
-current RTL), and after detailed routing in
-[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-8, the
-current RTL before its ECO stage, drawn by the script of `make
+RTL of commit 1125ba1), and after detailed routing in
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-8, the RTL
+of commit 1125ba1 before its ECO stage, drawn by the script of `make
 image-routed-ofe_top` from the routed database).
 
 The RTL changed after freeze at commit 1125ba1, which mends the frame
@@ -31,6 +31,31 @@ alignment bench (`scripts/align_sim.py`, 9 runs at `DESKEW_DEPTH` 16 and
 48) and new frames of the bench's silence and resets runs fail on the RTL
 before it and pass on it.
 
+The RTL changed again at commit f624756, which mends two
+more faults of the frame alignment (doc/interface.rst, Configuration
+packets and Alignment). A commit is now rejected with flag 6 when the
+prefix of symbol 0 is too short for the latency trim: with one carrier
+carrier 0's prefix must hold 2 x (`DESKEW_DEPTH` - 6) + 8 samples (92 at
+the default depth), with two carriers each prefix `DESKEW_DEPTH` - 2 (46).
+Before it, with a shorter prefix the trim could not read out the window's
+wait for a missing antenna, which came back at every frame start, so an
+antenna leading the others was never taken again. The symbol controller
+now opens no window in the 4 cycles from a frame start, until the released
+antennas show aligned. Before it, a lane that came to hold its marker in
+those cycles, while no antenna showed aligned yet, stopped the symbol
+timing of the frame just started, whose symbols then left with wrong data
+and no flag. Both mends are in top-level units (`ofe_cfg_decoder`,
+`ofe_symbol_ctrl`), so the partition's layout and sign-off below stand.
+The bench's resets run now expects the rejection of its 40-sample prefix
+and runs its trim case on a 92-sample prefix. The alignment bench gained
+16 runs of both faults at both depths, which fail on the RTL before the
+change; 14 of them pass on it. The two runs of `late_lanes_seed3` still
+fail and are listed as misses in `scripts/align_sim.py`: there antennas 4
+and 5 rejoin about 3 lane cycles beyond the tolerance, which the window
+allows at a rejoin, and leave lane 0 with 47 entries, so lane 0 overflows
+and loses its alignment when antennas 6 and 7 rejoin at the next frame
+start. That fault is open.
+
 The partition `ofe_antenna` was laid out again on that RTL (eco-3, `make
 views-ofe_antenna` in an empty build with the scripts of commit ff7ef74,
 runs/ofe_antenna_eco_3.rst). Its whole sign-off run with `--record`
@@ -40,7 +65,11 @@ run before it had failed
 only `record`, because the cell count (19,658 against 19,134) and the wire
 length had moved with the RTL. The project's checks of the partition pass.
 
-The top is routed on the current RTL but not signed off. Its rebuild from
+The top has no layout of the current RTL. `make NUM_CORES=12
+final-ofe_top` was started on it in this machine's build (run place-13,
+scripts of commit 2f7783e) and had not finished its placement when this
+README was written. The figures that follow in this paragraph are of the
+layout of commit 1125ba1's RTL, which was routed but never signed off. Its rebuild from
 synthesis on eco-3's views (`make final-ofe_top` in this machine's build,
 scripts of commit ff7ef74) counts 110,592 cells at synthesis (110,410
 before, the trim's logic adds 182). Its placement reads setup -45.3 ps (TNS
@@ -210,8 +239,10 @@ to 735.0 x 409.0 um and 77.976 x 77.76 um.
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
-(final-9 and earlier) except those of place-12, cts-9 and route-8, on the
-current RTL; the partition rows are of eco-3, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
+(final-9 and earlier) except those of place-12, cts-9 and route-8, on
+1125ba1's RTL; no top layout row is of the current RTL yet. The partition
+rows are of eco-3, on the current RTL, whose partition is unchanged since
+1125ba1. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
@@ -221,7 +252,7 @@ and is an estimate.
 | Bench run time | under 40 s in Verilator | 75 s of runs (bench item 52 s) at 05f68b5 beside place and route, after the rejoin cases added about 10 s; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench run at 05f68b5, sign-off runs on final-9 | open: 75 s in the last run |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at 05f68b5 | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | 99.42% of lines, 99.00% of branches | sign-off coverage check at 05f68b5 | met |
-| Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 9 of 9 runs pass (all 9 fail on 32b7eff) | alignment bench at b7a1939 | met |
+| Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 23 of 25 runs pass; the 16 new runs (short prefix, late lanes, lone lead) fail on 2f7783e's RTL; `late_lanes_seed3` fails at both depths as a listed miss (antennas 4 and 5 rejoin 3 lane cycles beyond the tolerance, lane 0 is left with 47 entries and overflows when antennas 6 and 7 rejoin at the next frame start) | alignment bench at f624756 | open (listed miss) |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,658 cells at synthesis (19,134 before the alignment change) | eco-3 | met |
 | Top size (planned 38,000) | at most 57,000 cells | 110,592 cells at synthesis of 1125ba1's RTL (110,410 before it), buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +12.3 ps (sign-off; eco-2 +15.9 ps) | eco-3 | met |
@@ -231,7 +262,7 @@ and is an estimate.
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); after its 3 clones and 13 delay cells, before their route: setup -13.7 ps, hold -3.9 / +2.2 / +3.7 ps; its incremental route stopped with DRT-1231 | route-8 | open |
+| Top routed on 1125ba1's RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); after its 3 clones and 13 delay cells, before their route: setup -13.7 ps, hold -3.9 / +2.2 / +3.7 ps; its incremental route stopped with DRT-1231 | route-8 | open |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
@@ -280,10 +311,14 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the top's layout and sign-off on the current RTL, which is routed
-clean (route-8) and whose ECO stage's swaps leave setup -13.9 ps and hold
--27.4 ps in the flow's timing, with its insertion step, final stage and
-sign-off still to run, and with it the top's hand-off views and flat
+Open: an aligned antenna can overflow when antennas beyond the tolerance
+rejoin on two frame starts in a row (`late_lanes_seed3` of the alignment
+bench, a listed miss); the top's layout and sign-off on the current RTL, which has only
+been started (place-13); the layout of 1125ba1's RTL was routed clean
+(route-8), its ECO stage's swaps left setup -13.9 ps and hold -27.4 ps in
+the flow's timing, and its insertion step's incremental route stopped with
+DRT-1231, a fault that the ECO script has not been mended for yet, and
+with it the top's hand-off views and flat
 timing, which have not run on a routed top of this RTL; the top's cell count (110,592
 at synthesis against 57,000), the one item that kept the last top layout's
 sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
