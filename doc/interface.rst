@@ -487,18 +487,22 @@ trim, from the fullest buffer that a frame start allows down to 4 entries.
 The skew tolerance is therefore DESKEW_DEPTH - 8 lane cycles between the
 arrival times of the markers at the pins, and within it the fullest buffer
 at a frame start holds at most DESKEW_DEPTH - 2 entries. This holds at the
-first alignment and for an antenna that rejoins aligned antennas, on
-either side of them, whatever made it miss a frame start. At the first
-alignment, an antenna whose marker arrives one lane cycle or more after the
-tolerance is left out, shown as not aligned, sets flag 5, and tries again at
-the next frame. At a rejoin the window stays open at least until the aligned
-antennas hold their markers, so a later antenna that holds its marker by
-then is taken, which can be up to 4 lane cycles after the tolerance. One
-that does not is left out in the same way. One whose marker arrives earlier than the tolerance allows is taken as long as
-its buffer does not overflow before the frame start, which can hold up to
-3 lane cycles beyond the tolerance. Otherwise it overflows in Hold, sets
-flag 5 and tries again at the next frame. In either case the aligned
-antennas lose nothing.
+first alignment and for an antenna that rejoins aligned antennas, on either
+side of them, whatever made it miss a frame start. At the first alignment,
+an antenna whose marker arrives one lane cycle or more after the tolerance
+is left out, shown as not aligned, sets flag 5, and tries again at the next
+frame. At a rejoin the window stays open at least until the aligned antennas
+hold their markers, so a later antenna that holds its marker by then is
+taken, which can be up to 4 lane cycles after the tolerance. One that does
+not is left out in the same way. An antenna taken beyond the tolerance can
+leave the earliest aligned antenna with more than DESKEW_DEPTH - 2 entries.
+That antenna then overflows, loses its alignment and sets flag 5 when
+another antenna is taken beyond the tolerance at a later frame start (see
+the specification's Known limits). One whose marker arrives earlier than the
+tolerance allows is taken as long as its buffer does not overflow before the
+frame start, which can hold up to 3 lane cycles beyond the tolerance.
+Otherwise it overflows in Hold, sets flag 5 and tries again at the next
+frame. Apart from the case above, the aligned antennas lose nothing.
 
 An aligned antenna stops reading when its next marker reaches the head of
 its buffer, and waits for the next frame start. It comes to hold between two

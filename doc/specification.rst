@@ -641,7 +641,10 @@ that asks for more is rejected. A commit is also rejected when the prefix
 of symbol 0 is shorter than the latency trim needs, which is
 2 x (DESKEW_DEPTH - 6) + 8 samples with one carrier and DESKEW_DEPTH - 2
 with two. The block therefore takes no numerology in which a wait for a
-missing antenna would outlast the trim. The skew tolerance is DESKEW_DEPTH - 8 lane
+missing antenna would outlast the trim. An antenna that rejoins up to 4
+lane cycles beyond the tolerance can be taken and leave the earliest aligned
+antenna with up to DESKEW_DEPTH - 1 entries, which then overflows when a
+second such antenna rejoins at a later frame start. The skew tolerance is DESKEW_DEPTH - 8 lane
 cycles. A slip of one sample on an aligned lane without a reset is seen
 only when its next marker reaches the head of its buffer. The lane is then
 realigned at that frame start and flag 7 is set, but the symbols of the
