@@ -199,6 +199,9 @@ that ends in a carrier number exists for carriers 0 and 1.
    * - ``align_deep``
      - out
      - Holding, with at least DESKEW_DEPTH - 7 entries
+   * - ``align_full``
+     - out
+     - Holding, with at least DESKEW_DEPTH - 4 entries
    * - ``sym_two_carriers``
      - in
      - Active layout has two carriers
@@ -492,17 +495,15 @@ side of them, whatever made it miss a frame start. At the first alignment,
 an antenna whose marker arrives one lane cycle or more after the tolerance
 is left out, shown as not aligned, sets flag 5, and tries again at the next
 frame. At a rejoin the window stays open at least until the aligned antennas
-hold their markers, so a later antenna that holds its marker by then is
-taken, which can be up to 4 lane cycles after the tolerance. One that does
-not is left out in the same way. An antenna taken beyond the tolerance can
-leave the earliest aligned antenna with more than DESKEW_DEPTH - 2 entries.
-That antenna then overflows, loses its alignment and sets flag 5 when
-another antenna is taken beyond the tolerance at a later frame start (see
-the specification's Known limits). One whose marker arrives earlier than the
+hold their markers, and a later antenna that holds its marker by then takes
+part. The frame start waits for it only until an aligned participant holds
+DESKEW_DEPTH - 4 entries. A rejoining antenna that is not ready by then is
+left out in the same way, which happens when its marker arrives one lane
+cycle or more after the tolerance. One whose marker arrives earlier than the
 tolerance allows is taken as long as its buffer does not overflow before the
 frame start, which can hold up to 3 lane cycles beyond the tolerance.
 Otherwise it overflows in Hold, sets flag 5 and tries again at the next
-frame. Apart from the case above, the aligned antennas lose nothing.
+frame. In either case the aligned antennas lose nothing.
 
 An aligned antenna stops reading when its next marker reaches the head of
 its buffer, and waits for the next frame start. It comes to hold between two

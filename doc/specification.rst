@@ -139,7 +139,8 @@ one of three states.
    * - Hold
      - The marker stays at the head and later samples are buffered.
        ``align_holding`` is high, ``align_ready`` too with at least 4
-       entries, and ``align_deep`` with at least ``DESKEW_DEPTH`` - 7. On a
+       entries, ``align_deep`` with at least ``DESKEW_DEPTH`` - 7 and
+       ``align_full`` with at least ``DESKEW_DEPTH`` - 4. On a
        frame start with ``align_release`` the antenna reads its marker and
        moves to Read. On a frame start without it, or on overflow, the
        buffer is flushed and the antenna moves to Search.
@@ -641,10 +642,7 @@ that asks for more is rejected. A commit is also rejected when the prefix
 of symbol 0 is shorter than the latency trim needs, which is
 2 x (DESKEW_DEPTH - 6) + 8 samples with one carrier and DESKEW_DEPTH - 2
 with two. The block therefore takes no numerology in which a wait for a
-missing antenna would outlast the trim. An antenna that rejoins up to 4
-lane cycles beyond the tolerance can be taken and leave the earliest aligned
-antenna with up to DESKEW_DEPTH - 1 entries, which then overflows when a
-second such antenna rejoins at a later frame start. The skew tolerance is DESKEW_DEPTH - 8 lane
+missing antenna would outlast the trim. The skew tolerance is DESKEW_DEPTH - 8 lane
 cycles. A slip of one sample on an aligned lane without a reset is seen
 only when its next marker reaches the head of its buffer. The lane is then
 realigned at that frame start and flag 7 is set, but the symbols of the

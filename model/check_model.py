@@ -358,6 +358,24 @@ check("deep earliest marker leaves out a marker one lane cycle beyond the tolera
 check("deep before its marker counts from the marker",
       model.window_bounds({0: 100, 1: 180, 2: 300}, 0x07, aligned_mask=0x03,
                           deep_times_core_cycles={1: 90}) == (100, 180))
+
+# Stop waiting for a rejoining antenna once an aligned participant is full
+rejoin = {0: 100, 1: 110, 2: 150}
+check("rejoining antenna not ready when an aligned one is full is dropped",
+      model.release_window(rejoin, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 160},
+                           full_times_core_cycles={0: 190}, ready_times_core_cycles={2: 191}) == [0, 1])
+check("rejoining antenna ready when an aligned one is full takes part",
+      model.release_window(rejoin, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 160},
+                           full_times_core_cycles={0: 190}, ready_times_core_cycles={2: 190}) == [0, 1, 2])
+check("no aligned antenna full, no rejoining antenna dropped",
+      model.release_window(rejoin, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 160},
+                           ready_times_core_cycles={2: 400}) == [0, 1, 2])
+check("full antenna that is not aligned drops nobody",
+      model.release_window(rejoin, 0x07, aligned_mask=0x03, deep_times_core_cycles={0: 160},
+                           full_times_core_cycles={2: 170}, ready_times_core_cycles={2: 400}) == [0, 1, 2])
+check("full before the close: the cut is the close",
+      model.rejoin_cut(160, [120]) == 160 and model.rejoin_cut(160, [200, 180]) == 180
+      and model.rejoin_cut(160, []) is None)
 check("deep antenna without a marker does not close",
       model.release_window({0: 100, 2: 300}, 0x07, aligned_mask=0x03,
                            deep_times_core_cycles={1: 120}) == [0, 2])

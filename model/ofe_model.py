@@ -459,8 +459,12 @@ def window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DE
     return opened, min(closes)
 
 
+# A full time is the core cycle at which an aligned antenna's buffer comes to
+# hold DESKEW_DEPTH - 4 entries, and a ready time the one at which a holding
+# antenna has RELEASE_MARGIN entries.
 def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_DEPTH,
-                   aligned_mask=0, deep_times_core_cycles=None):
+                   aligned_mask=0, deep_times_core_cycles=None,
+                   full_times_core_cycles=None, ready_times_core_cycles=None):
     bounds = window_bounds(marker_times_core_cycles, enabled_mask, deskew_depth,
                            aligned_mask, deep_times_core_cycles)
     if bounds is None:
@@ -469,8 +473,33 @@ def release_window(marker_times_core_cycles, enabled_mask, deskew_depth=DESKEW_D
     # An antenna whose marker arrives in the closing cycle takes part.
     closed = bounds[1]
     holding = _times_by_antenna(marker_times_core_cycles)
-    return sorted(antenna for antenna, time in holding.items()
-                  if (enabled_mask >> antenna) & 1 and time <= closed)
+    taken = {antenna for antenna, time in holding.items()
+             if (enabled_mask >> antenna) & 1 and time <= closed}
+
+    # drop late rejoining antennas
+    full = {antenna: max(holding[antenna], time)
+            for antenna, time in _times_by_antenna(full_times_core_cycles).items()
+            if antenna in holding and (aligned_mask >> antenna) & 1}
+    ready = _times_by_antenna(ready_times_core_cycles)
+    taken -= rejoin_dropped(closed, full.values(), {antenna: ready.get(antenna, float("inf"))
+                                                    for antenna in taken if not (aligned_mask >> antenna) & 1})
+    return sorted(taken)
+
+
+# Once an aligned antenna that holds is full, the frame start no longer waits
+# for antennas that are not aligned. Those not ready by then, or by the close
+# if that is later, are dropped. The cut is None while no aligned antenna is
+# full.
+def rejoin_cut(closed, full_times):
+    full_times = list(full_times)
+    return max(closed, min(full_times)) if full_times else None
+
+
+def rejoin_dropped(closed, full_times, ready_times):
+    cut = rejoin_cut(closed, full_times)
+    if cut is None:
+        return set()
+    return {antenna for antenna, time in ready_times.items() if time > cut}
 
 
 # Latency trim

@@ -16,6 +16,7 @@ module ofe_deskew
   output logic        align_holding,
   output logic        align_ready,
   output logic        align_deep,
+  output logic        align_full,
   output logic        status_aligned,
   output logic        status_lost,
   output logic        read_valid,
@@ -31,6 +32,8 @@ module ofe_deskew
   localparam logic [COUNT_WIDTH-1:0] SURPLUS_COUNT = COUNT_WIDTH'(RELEASE_MARGIN + 1);
   // A marker held this long has waited the whole skew tolerance
   localparam logic [COUNT_WIDTH-1:0] DEEP_COUNT = COUNT_WIDTH'(DESKEW_DEPTH - 7);
+  // Past this fill the frame start stops waiting for a rejoining antenna
+  localparam logic [COUNT_WIDTH-1:0] NEAR_FULL_COUNT = COUNT_WIDTH'(DESKEW_DEPTH - 4);
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
@@ -155,6 +158,7 @@ module ofe_deskew
       align_holding <= 1'b0;
       align_ready <= 1'b0;
       align_deep <= 1'b0;
+      align_full <= 1'b0;
       status_aligned <= 1'b0;
       status_lost <= 1'b0;
       read_valid <= 1'b0;
@@ -175,6 +179,7 @@ module ofe_deskew
       align_holding <= state_next == HOLD;
       align_ready <= ready_next;
       align_deep <= state_next == HOLD && count >= DEEP_COUNT;
+      align_full <= state_next == HOLD && count >= NEAR_FULL_COUNT;
       status_aligned <= aligned_next;
       status_lost <= lose && status_aligned;
       read_valid <= read_now;

@@ -18,6 +18,7 @@ module ofe_symbol_ctrl
   input  logic [7:0]  align_holding,
   input  logic [7:0]  align_ready,
   input  logic [7:0]  align_deep,
+  input  logic [7:0]  align_full,
   input  logic [7:0]  aligned,
   output logic        align_tick,
   output logic        align_frame_start,
@@ -81,6 +82,7 @@ module ofe_symbol_ctrl
   logic                    window_closing;
   logic [7:0]              participants;
   logic [7:0]              taking_part;
+  logic                    rejoin_full;
   logic                    starting;
 
   logic                    first_seen;
@@ -231,7 +233,12 @@ module ofe_symbol_ctrl
   // taken from the holding antennas while the window closes. A participant
   // that stops holding before the frame start is dropped, so it cannot stall
   // the frame start.
-  assign taking_part = (window_closing ? antenna_enable : participants) & align_holding;
+  // Drop an antenna that rejoins and is not ready yet once an aligned
+  // participant holds DESKEW_DEPTH - 4 entries, so waiting for it cannot
+  // overflow the others. Inside the tolerance it is ready by then.
+  assign rejoin_full = (align_full & aligned & align_holding) != '0;
+  assign taking_part = (window_closing ? antenna_enable : participants) & align_holding
+                     & (rejoin_full ? aligned | align_ready : '1);
   assign starting = (window_closing || window_state == WINDOW_WAIT)
                  && tick_last
                  && taking_part != '0

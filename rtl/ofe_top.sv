@@ -109,6 +109,7 @@ module ofe_top
   logic [7:0]             align_holding;
   logic [7:0]             align_ready;
   logic [7:0]             align_deep;
+  logic [7:0]             align_full;
   logic [1:0]             frame;
   logic [15:0]            sym_phase_c0;
   logic [15:0]            sym_phase_c1;
@@ -138,6 +139,7 @@ module ofe_top
   logic [7:0]             part_align_holding;
   logic [7:0]             part_align_ready;
   logic [7:0]             part_align_deep;
+  logic [7:0]             part_align_full;
   logic [7:0]             part_status_aligned;
   logic [7:0]             part_status_lost;
   logic [7:0]             ring_two_carriers;
@@ -267,6 +269,7 @@ module ofe_top
     .align_holding      (align_holding),
     .align_ready        (align_ready),
     .align_deep         (align_deep),
+    .align_full         (align_full),
     .aligned            (status_aligned),
     .align_tick         (align_tick),
     .align_frame_start  (align_frame_start),
@@ -307,12 +310,12 @@ module ofe_top
     );
 
     ofe_feed_register #(
-      .WIDTH (5)
+      .WIDTH (6)
     ) u_from_partition (
       .clk   (core_clock),
       .rst_n (rst_n_top),
-      .d     ({part_align_holding[a], part_align_ready[a], part_align_deep[a], part_status_aligned[a], part_status_lost[a]}),
-      .q     ({align_holding[a], align_ready[a], align_deep[a], status_aligned[a], status_lost[a]})
+      .d     ({part_align_holding[a], part_align_ready[a], part_align_deep[a], part_align_full[a], part_status_aligned[a], part_status_lost[a]}),
+      .q     ({align_holding[a], align_ready[a], align_deep[a], align_full[a], status_aligned[a], status_lost[a]})
     );
 
     ofe_feed_register #(
@@ -342,6 +345,7 @@ module ofe_top
     .align_holding       (part_align_holding[0]),
     .align_ready         (part_align_ready[0]),
     .align_deep          (part_align_deep[0]),
+    .align_full          (part_align_full[0]),
     .sym_two_carriers    (feed_two_carriers[0]),
     .sym_size_c0         (feed_size_c0[0]),
     .sym_size_c1         (feed_size_c1[0]),
@@ -386,6 +390,7 @@ module ofe_top
     .align_holding       (part_align_holding[1]),
     .align_ready         (part_align_ready[1]),
     .align_deep          (part_align_deep[1]),
+    .align_full          (part_align_full[1]),
     .sym_two_carriers    (feed_two_carriers[1]),
     .sym_size_c0         (feed_size_c0[1]),
     .sym_size_c1         (feed_size_c1[1]),
@@ -430,6 +435,7 @@ module ofe_top
     .align_holding       (part_align_holding[2]),
     .align_ready         (part_align_ready[2]),
     .align_deep          (part_align_deep[2]),
+    .align_full          (part_align_full[2]),
     .sym_two_carriers    (feed_two_carriers[2]),
     .sym_size_c0         (feed_size_c0[2]),
     .sym_size_c1         (feed_size_c1[2]),
@@ -474,6 +480,7 @@ module ofe_top
     .align_holding       (part_align_holding[3]),
     .align_ready         (part_align_ready[3]),
     .align_deep          (part_align_deep[3]),
+    .align_full          (part_align_full[3]),
     .sym_two_carriers    (feed_two_carriers[3]),
     .sym_size_c0         (feed_size_c0[3]),
     .sym_size_c1         (feed_size_c1[3]),
@@ -518,6 +525,7 @@ module ofe_top
     .align_holding       (part_align_holding[4]),
     .align_ready         (part_align_ready[4]),
     .align_deep          (part_align_deep[4]),
+    .align_full          (part_align_full[4]),
     .sym_two_carriers    (feed_two_carriers[4]),
     .sym_size_c0         (feed_size_c0[4]),
     .sym_size_c1         (feed_size_c1[4]),
@@ -562,6 +570,7 @@ module ofe_top
     .align_holding       (part_align_holding[5]),
     .align_ready         (part_align_ready[5]),
     .align_deep          (part_align_deep[5]),
+    .align_full          (part_align_full[5]),
     .sym_two_carriers    (feed_two_carriers[5]),
     .sym_size_c0         (feed_size_c0[5]),
     .sym_size_c1         (feed_size_c1[5]),
@@ -606,6 +615,7 @@ module ofe_top
     .align_holding       (part_align_holding[6]),
     .align_ready         (part_align_ready[6]),
     .align_deep          (part_align_deep[6]),
+    .align_full          (part_align_full[6]),
     .sym_two_carriers    (feed_two_carriers[6]),
     .sym_size_c0         (feed_size_c0[6]),
     .sym_size_c1         (feed_size_c1[6]),
@@ -650,6 +660,7 @@ module ofe_top
     .align_holding       (part_align_holding[7]),
     .align_ready         (part_align_ready[7]),
     .align_deep          (part_align_deep[7]),
+    .align_full          (part_align_full[7]),
     .sym_two_carriers    (feed_two_carriers[7]),
     .sym_size_c0         (feed_size_c0[7]),
     .sym_size_c1         (feed_size_c1[7]),

@@ -42,7 +42,11 @@ endmodule
 # depth, with a lead of lane 0 that kept antenna 0 out at depth 48 while such
 # a commit was still accepted. The seeds of the late lane cases each bring a
 # left-out lane to hold in the 4 cycles from the first frame start, at a
-# different offset.
+# different offset. In the late rejoin cases lane 0 leads lanes 1 to 6 by
+# the tolerance less half a lane cycle (wide) or by 2 lane cycles (narrow),
+# and lane 7 comes back after a reset with its markers the given tenths of a
+# lane cycle after the tolerance from lane 0. In the pair cases lane 6 comes
+# back first and lane 7 a frame later.
 TESTS = [
     ("rejoin_lead7", ["+test=rejoin", "+lead=7"], (16, 48)),
     ("return", ["+test=return"], (16, 48)),
@@ -55,18 +59,17 @@ TESTS = [
     ("short_prefix8_lead7", ["+test=short_prefix", "+prefix=8", "+lead=7"], (16,)),
     *[(f"late_lanes_seed{seed}", ["+test=late_lanes", f"+seed={seed}"], (16, 48)) for seed in (1, 2, 3, 4)],
     *[(f"lone_lead_seed{seed}", ["+test=lone_lead", f"+seed={seed}"], (16, 48)) for seed in (0, 5, 11)],
+    *[(f"late_rejoin_{spread}_{name}", ["+test=late_rejoin", f"+spread={spread}", *plusargs], (16, 48))
+      for spread in ("wide", "narrow")
+      for name, plusargs in (("within", ["+back=-5"]), ("beyond", ["+back=15"]),
+                             ("pair", ["+back6=10", "+back=35"]), ("pair_close", ["+back6=30", "+back=35"]))],
 ]
 
 # Listed misses: runs that fail on the current RTL, with the checks that
 # fail. Such a run counts as a miss only when exactly these checks fail and
 # the run ends normally. Any other failure, or a pass, fails the script, so
 # the list must follow the design.
-# In late_lanes_seed3, antennas 4 and 5 rejoin at frame start 1 about 3 lane
-# cycles beyond the tolerance, which leaves lane 0 with 47 entries, and
-# lane 0 overflows at frame start 2 when antennas 6 and 7 rejoin as well.
-LISTED_MISSES = {
-    "late_lanes_seed3": ("antennas 0 to 3 stay aligned", "antennas 0 to 3 deliver frames 0 to 3"),
-}
+LISTED_MISSES = {}
 
 
 def log(message):
@@ -250,10 +253,10 @@ def main():
 
     # Sum up
     log("")
-    log(f"{'depth':>5}  {'test':<24} {'result':<6} {'seconds':>7}")
+    log(f"{'depth':>5}  {'test':<30} {'result':<6} {'seconds':>7}")
     order = {(depth, name): index for index, (depth, name, _) in enumerate(jobs)}
     for result in sorted(results, key=lambda item: order[(item["depth"], item["name"])]):
-        log(f"{result['depth']:>5}  {result['name']:<24} {'PASS' if result['passed'] else 'FAIL':<6} "
+        log(f"{result['depth']:>5}  {result['name']:<30} {'PASS' if result['passed'] else 'FAIL':<6} "
             f"{result['seconds']:>7.1f}")
     builds = ", ".join(f"depth {depth} {seconds:.1f} s" for depth, seconds in build_seconds.items())
     log(f"builds: {builds}; total {time.monotonic() - started:.1f} s")

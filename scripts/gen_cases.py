@@ -516,8 +516,25 @@ class Run:
         # lane taking part holds RELEASE entries. A lane that overflows
         # before then no longer takes part.
         participants = {n for n in holds if seen[n] <= closed < gone[n]}
+
+        # Drop rejoining lanes that are not ready once an aligned lane is full
+        # The full flag comes 3 cycles after the write of entry DEPTH - 5, as
+        # the deep flag does after entry DEPTH - 8, and the ready flag 2
+        # cycles after the write of entry RELEASE - 1. A dropped lane holds
+        # the frame start back until the cycle that drops it.
+        full = {n: max(seen[n], written(n, DEPTH - 5) + 3) for n in holds if n in aligned}
+        full = [when for n, when in full.items() if when < gone[n]]
+        ready = {n: written(n, RELEASE - 1) + 2 for n in participants if n not in aligned}
+        cut = ofe_model.rejoin_cut(closed, full)
+        for n, when in ready.items():
+            if cut is not None and (label, n) not in self.exact_window and abs(when - cut) < 8:
+                raise ValueError("%s: lane %d of frame %d gets ready as an aligned lane fills" % (self.name, n, label))
+        rejoin_dropped = ofe_model.rejoin_dropped(closed, full, ready)
+        participants -= rejoin_dropped
+        held = [cut + 1] if rejoin_dropped else []
+
         while True:
-            earliest = max([closed + 1] + [written(n, RELEASE - 1) + 3 for n in participants])
+            earliest = max([closed + 1] + held + [written(n, RELEASE - 1) + 3 for n in participants])
             start = math.ceil((earliest - self.grid) / TICK) * TICK + self.grid
             dropped = {n for n in participants if gone[n] < start}
             if not dropped:
@@ -532,6 +549,8 @@ class Run:
             counts = " ".join("%d:%d" % (n, sum(written(n, k) <= start for k in range(DEPTH + 1))) for n in sorted(holds))
             print("%-12s frame %d closes on %s at %.0f, starts at %.0f (earliest %.0f), entries %s"
                   % (self.name, label, reason, closed, start, earliest, counts), flush=True)
+            if rejoin_dropped:
+                print("%-12s frame %d drops lanes %s at %.0f" % (self.name, label, sorted(rejoin_dropped), cut), flush=True)
         return participants, start, {n: overflow[n] for n in holds if gone[n] < start}
 
     def trim(self, label, start, participants, marks, settings, length):
@@ -1003,13 +1022,35 @@ def align():
 
     for lane in run.lanes:
         lane.stream(frame_length(numerology, 1), label=1)
-        lane.stream(800, label=2)
+
+    # Frames 2 to 4 are short. Lane 0 leads lane 1 by the tolerance and is
+    # deep when its marker reaches the head, which closes the window at once.
+    # Lane 4 is reset in frame 2 and lane 5 in frame 3, and each comes back
+    # one lane cycle beyond the tolerance behind lane 0. It holds its marker
+    # at least 6 cycles before the close but is ready 9 cycles after lane 0
+    # is full, so it is left out of every later frame start. Every lane has
+    # the same phase, so these margins are exact.
+    short = 300
+    for label, late in ((2, 4), (3, 5)):
+        for lane in run.lanes:
+            lane.stream(short, label=label)
+        lead = run.lanes[0].capture_time(run.lanes[0].cycle)
+        behind = round((run.lanes[late].capture_time(run.lanes[late].cycle) - lead) / TICK)
+        run.lanes[late].stream(TOLERANCE + 1 - behind)
+        run.exact_window.update({(label + 1, 4), (label + 1, late)})
+    for lane in run.lanes:
+        lane.stream(800, label=4)
 
     run.required_labels = {0, 1}
     run.ready_percent = 95
     run.check(run.marker_time(0) + 2000)
     run.word(round(run.marker_time(0) + 2500), CLEAR)
     run.check(run.marker_time(1) + 2000)
+    run.word(round(run.marker_time(1) + 2500), CLEAR)
+    for label, late in ((2, 4), (3, 5)):
+        run.lane_reset(1 << late, run.marker_time(label) + 1000, 6 * TICK)
+        run.check(run.marker_time(label + 1) + 2000)
+        run.word(round(run.marker_time(label + 1) + 2500), CLEAR)
     return run
 
 

@@ -149,6 +149,15 @@ module ofe_align_tb;
   int short_prefix;
   int seed;
   int judged_frames;
+  string spread_kind;
+  int spread;
+
+  // A returning lane is reset in its reset frame and comes back with its
+  // markers back_tenths tenths of a lane cycle after the tolerance, counted
+  // from lane 0.
+  bit back_given [8];
+  int back_tenths [8];
+  int reset_frame [8];
 
   // Lane n sends stream position k - delay on lane cycle k, with markers at
   // multiples of FRAME_LENGTH. From gap_start on it pauses for gap_length
@@ -209,6 +218,13 @@ module ofe_align_tb;
   logic [7:0] first_release;
   longint hold_rise [8];
   logic [7:0] holding_previous = '0;
+  longint back_from [8];
+  longint back_break [8];
+  longint absent_from [8];
+  longint absent_break [8];
+  longint lost_from = NEVER;
+  longint lost_rise = -1;
+  int entries_peak [8];
 
   function automatic int bit_reverse(input int value, input int width);
     int result;
@@ -302,6 +318,17 @@ module ofe_align_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 0;
     end
+    if (!$value$plusargs("spread=%s", spread_kind)) begin
+      spread_kind = "wide";
+    end
+    back_given = '{default: 1'b0};
+    back_tenths = '{default: 0};
+    if ($value$plusargs("back=%d", back_tenths[7])) begin
+      back_given[7] = 1'b1;
+    end
+    if ($value$plusargs("back6=%d", back_tenths[6])) begin
+      back_given[6] = 1'b1;
+    end
 
     for (int n = 0; n < 8; n++) begin
       phase[n] = 0.0;
@@ -312,6 +339,12 @@ module ofe_align_tb;
       reset_end[n] = NEVER;
       lane_iq[n] = '0;
       hold_rise[n] = -1;
+      reset_frame[n] = NEVER;
+      back_from[n] = NEVER;
+      back_break[n] = -1;
+      absent_from[n] = NEVER;
+      absent_break[n] = -1;
+      entries_peak[n] = 0;
     end
     foreach (expect_table[n, f, j]) begin
       expect_table[n][f][j] = DONT_CARE;
@@ -376,6 +409,37 @@ module ofe_align_tb;
         end
         judged_frames = 4;
       end
+      "late_rejoin": begin
+        // Lane 1 trails lane 0 by the spread, and lanes 2 to 6 sit up to 0.75
+        // lane cycle ahead of lane 1. Positions are in twentieths of a lane
+        // cycle.
+        spread = spread_kind == "narrow" ? 40 : 20 * TOLERANCE - 10;
+        arrive(0, 20 * (BASE - TOLERANCE - 4) + 3);
+        for (int n = 1; n < 7; n++) begin
+          arrive(n, arrival(0) + spread - 3 * (n - 1));
+        end
+        arrive(7, arrival(0) + spread - 7);
+
+        // Start each returning lane up to one lane cycle ahead of lane 1, so
+        // that a whole number of lane cycles of gap after its reset brings it
+        // to its return position.
+        for (int n = 6; n < 8; n++) begin
+          int back;
+          int gap;
+          if (!back_given[n]) begin
+            continue;
+          end
+          back = 20 * TOLERANCE + 2 * back_tenths[n];
+          gap = back > spread ? (back - spread + 19) / 20 : 0;
+          arrive(n, arrival(0) + back - 20 * gap);
+          reset_frame[n] = n == 7 && back_given[6] ? 2 : 1;
+          reset_start[n] = delay[n] + reset_frame[n] * FRAME_LENGTH + 400;
+          reset_end[n] = reset_start[n] + 6;
+          gap_start[n] = reset_start[n];
+          gap_length[n] = gap;
+        end
+        judged_frames = 6;
+      end
       default: begin
         $display("ERROR: unknown test %s", test_name);
         $display("ALIGN FAIL %s", test_name);
@@ -390,6 +454,14 @@ module ofe_align_tb;
     for (int n = 0; n < 8; n++) begin
       $display("lane %0d: marker %0.2f lane cycles after lane 0 before any gap, phase %0.2f", n,
                real'(delay[n] - delay[0]) + phase[n] - phase[0], phase[n]);
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (reset_frame[n] != NEVER) begin
+        $display("lane %0d: reset in frame %0d, back %0.2f lane cycles after lane 0 (tolerance %s %0.1f) after a gap of %0d",
+                 n, reset_frame[n], real'(delay[n] + gap_length[n] - delay[0]) + phase[n] - phase[0],
+                 back_tenths[n] < 0 ? "-" : "+", 0.1 * real'(back_tenths[n] < 0 ? -back_tenths[n] : back_tenths[n]),
+                 gap_length[n]);
+      end
     end
 
     fork
@@ -516,7 +588,59 @@ module ofe_align_tb;
       aligned_break = cycle;
       aligned_break_value = cfg_aligned;
     end
+    for (int n = 0; n < 8; n++) begin
+      if (cycle >= back_from[n] && back_break[n] < 0 && !cfg_aligned[n]) begin
+        back_break[n] = cycle;
+      end
+      if (cycle >= absent_from[n] && absent_break[n] < 0 && cfg_aligned[n]) begin
+        absent_break[n] = cycle;
+        $display("cycle %0d: lane %0d shown aligned", cycle, n);
+      end
+    end
+    if (cycle >= lost_from && lost_rise < 0 && cfg_flags[5]) begin
+      lost_rise = cycle;
+    end
     watch_first_start();
+    watch_entries();
+  endtask
+
+  // Log the deskew fill at every frame start and keep each buffer's peak.
+  // These are internal nets of ofe_top, used for the log only.
+  function automatic int deskew_entries(input int n);
+    case (n)
+      0: return int'(dut.u_antenna0.u_deskew.count);
+      1: return int'(dut.u_antenna1.u_deskew.count);
+      2: return int'(dut.u_antenna2.u_deskew.count);
+      3: return int'(dut.u_antenna3.u_deskew.count);
+      4: return int'(dut.u_antenna4.u_deskew.count);
+      5: return int'(dut.u_antenna5.u_deskew.count);
+      6: return int'(dut.u_antenna6.u_deskew.count);
+      default: return int'(dut.u_antenna7.u_deskew.count);
+    endcase
+  endfunction
+
+  function automatic string entries_text();
+    string text;
+    text = "";
+    for (int n = 0; n < 8; n++) begin
+      text = {text, $sformatf(" %0d", deskew_entries(n))};
+    end
+    return text;
+  endfunction
+
+  task automatic watch_entries();
+    if (test_name != "late_rejoin") begin
+      return;
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (deskew_entries(n) > entries_peak[n]) begin
+        entries_peak[n] = deskew_entries(n);
+      end
+    end
+    if (dut.align_frame_start) begin
+      $display("cycle %0d: frame start, align_release %02h, deskew entries of lanes 0 to 7:%s", cycle,
+               dut.align_release, entries_text());
+    end
   endtask
 
   // Follow the core's own frame start and holding flags around the first
@@ -726,6 +850,7 @@ module ofe_align_tb;
       "rejoin", "short_prefix": run_rejoin();
       "bringup": run_bringup();
       "late_lanes", "lone_lead": run_late();
+      "late_rejoin": run_late_rejoin();
       default: run_return();
     endcase
   endtask
@@ -953,6 +1078,143 @@ module ofe_align_tb;
     judge_unexpected();
     finish_run();
   endtask
+
+  task automatic run_late_rejoin();
+    logic [7:0] returning;
+    logic [7:0] steady;
+    bit all_taken;
+    int planned;
+    int joined [8];
+    int last;
+    string steady_text;
+
+    // sort the lanes
+    last = judged_frames - 1;
+    returning = '0;
+    all_taken = 1'b1;
+    planned = 8;
+    for (int n = 0; n < 8; n++) begin
+      joined[n] = -1;
+      if (reset_frame[n] == NEVER) begin
+        continue;
+      end
+      returning[n] = 1'b1;
+      if (back_tenths[n] < 0) begin
+        planned += 2;
+      end else begin
+        all_taken = 1'b0;
+        planned += last - reset_frame[n] + 1;
+        absent_from[n] = marker_cycle(reset_frame[n]) + lane_cycles(1000);
+      end
+    end
+    steady = ~returning;
+    steady_text = $sformatf("antennas %0s", steady == 8'h7f ? "0 to 6" : "0 to 5");
+    planned += all_taken ? 1 : 0;
+    plan_checks(planned);
+
+    // expect every frame of the steady lanes and the frames before each reset
+    for (int n = 0; n < 8; n++) begin
+      if (steady[n]) begin
+        expect_frames(n, 0, last, REQUIRED);
+      end else begin
+        expect_frames(n, 0, reset_frame[n] - 1, REQUIRED);
+        expect_frames(n, reset_frame[n] + 1, last, FORBIDDEN);
+      end
+    end
+    outstanding = required_count(0, 7);
+
+    wait_cycle(marker_cycle(0) + lane_cycles(300));
+    judge("frame start 0 takes all eight", cfg_aligned == 8'hff,
+          $sformatf("cycle %0d: cfg_aligned %02h, expected ff, %s", cycle, cfg_aligned, flag_text(cfg_flags)));
+    watch_mask = steady;
+    watch_from = cycle;
+    watch_aligned = 1'b1;
+    send(marker_cycle(0) + lane_cycles(600), CLEAR);
+
+    // follow the returning lanes at every later frame start
+    for (int f = 1; f <= last; f++) begin
+      wait_cycle(marker_cycle(f) + lane_cycles(300));
+      $display("cycle %0d: after frame start %0d cfg_aligned %02h, %s", cycle, f, cfg_aligned, flag_text(cfg_flags));
+      for (int n = 0; n < 8; n++) begin
+        if (!returning[n] || f <= reset_frame[n]) begin
+          continue;
+        end
+        if (back_tenths[n] < 0) begin
+          judge_return(n, f, joined[n]);
+        end else begin
+          judge($sformatf("lane %0d left out at frame start %0d", n, f),
+                (cfg_aligned & (steady | 8'(1 << n))) == steady && cfg_flags[5],
+                $sformatf("cycle %0d: cfg_aligned %02h, expected %02h set and bit %0d clear, %s, flag 5 expected 1",
+                          cycle, cfg_aligned, steady, n, flag_text(cfg_flags)));
+        end
+      end
+      send(marker_cycle(f) + lane_cycles(600), CLEAR);
+    end
+
+    wait_end();
+    $display("deskew peak entries of lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d (depth %0d)", entries_peak[0],
+             entries_peak[1], entries_peak[2], entries_peak[3], entries_peak[4], entries_peak[5], entries_peak[6],
+             entries_peak[7], DESKEW_DEPTH);
+    judge_aligned_kept($sformatf("%s stay aligned", steady_text), watch_from);
+    for (int n = 0; n < 8; n++) begin
+      if (!returning[n]) begin
+        continue;
+      end
+      if (back_tenths[n] < 0) begin
+        judge($sformatf("lane %0d stays aligned from its return", n), joined[n] >= 0 && back_break[n] < 0,
+              joined[n] < 0 ? "never taken again"
+                            : back_break[n] < 0 ? $sformatf("aligned from frame start %0d to cycle %0d", joined[n], cycle)
+                                                : $sformatf("taken at frame start %0d, cfg_aligned bit %0d clear at cycle %0d",
+                                                            joined[n], n, back_break[n]));
+      end else begin
+        judge($sformatf("lane %0d never shown aligned after its reset", n), absent_break[n] < 0,
+              absent_break[n] < 0 ? $sformatf("cfg_aligned bit %0d clear from cycle %0d to %0d", n, absent_from[n], cycle)
+                                  : $sformatf("cfg_aligned bit %0d set at cycle %0d", n, absent_break[n]));
+      end
+    end
+    if (all_taken) begin
+      judge("no antenna lost after the return", lost_rise < 0,
+            lost_rise < 0 ? $sformatf("flag 5 clear from cycle %0d to %0d", lost_from, cycle)
+                          : $sformatf("flag 5 set at cycle %0d, expected clear from cycle %0d", lost_rise, lost_from));
+    end
+    judge_drops();
+    judge($sformatf("%s deliver frames 0 to %0d", steady_text, last), all_seen(0, 5) && (!steady[6] || all_seen(6, 6)),
+          $sformatf("%0d required, %s", required_count(0, steady[6] ? 6 : 5),
+                    missing_list(0, steady[6] ? 6 : 5)));
+    judge("lanes 6 and 7 deliver every frame they are aligned for", all_seen(6, 7),
+          $sformatf("%0d required of lanes 6 and 7, %s", required_count(6, 7), missing_list(6, 7)));
+    judge("no symbol of a returning lane while it is out", forbidden_seen() == 0,
+          $sformatf("%0d symbols from frames without the antenna", forbidden_seen()));
+    judge_values();
+    judge_unexpected();
+    finish_run();
+  endtask
+
+  // A lane back within the tolerance must be taken by the second frame start
+  // after its reset, and delivers from the frame it is taken at.
+  task automatic judge_return(input int n, input int f, inout int joined);
+    if (joined < 0 && cfg_aligned[n]) begin
+      joined = f;
+      expect_frames(n, f, judged_frames - 1, REQUIRED);
+      outstanding += (judged_frames - f) * SYMBOLS - seen_count(n, f, judged_frames - 1);
+      back_from[n] = cycle;
+      lost_from = marker_cycle(f) + lane_cycles(700);
+      $display("cycle %0d: lane %0d taken again at frame start %0d", cycle, n, f);
+    end
+    if (f == reset_frame[n] + 2) begin
+      judge($sformatf("lane %0d taken again by frame start %0d", n, f), cfg_aligned == 8'hff,
+            $sformatf("cycle %0d: cfg_aligned %02h, expected ff, %s", cycle, cfg_aligned, flag_text(cfg_flags)));
+    end
+  endtask
+
+  function automatic int forbidden_seen();
+    int count;
+    count = 0;
+    foreach (seen[n, f, j]) begin
+      count += expect_table[n][f][j] == FORBIDDEN ? seen[n][f][j] : 0;
+    end
+    return count;
+  endfunction
 
   function automatic int seen_count_range(input int first_antenna, input int last_antenna, input int first,
                                           input int last);
