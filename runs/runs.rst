@@ -573,12 +573,22 @@ typical-only views, so every top-level figure is an estimate.
    * - place-13
      - f624756
      - ofe_top
-     - make NUM_CORES=12 final-ofe_top in this machine's build on eco-3's views, started from synthesis on the RTL that rejects a short prefix of symbol 0 and opens no window in the 4 cycles from a frame start; still in placement when this table was written
+     - make NUM_CORES=12 final-ofe_top in this machine's build on eco-3's views, started from synthesis on the RTL that rejects a short prefix of symbol 0 and opens no window in the 4 cycles from a frame start; placed in about 1 h 5 min, stopped in its clock stage when the machine was replaced, and its build was not kept
      - not read
      - not read
      - not read
      - not run
      - not run
+     - not recorded
+   * - eco-4
+     - the align_full change's RTL, scripts of 06defb9 (the partition's as at ff7ef74)
+     - ofe_antenna
+     - make NUM_CORES=12 views-ofe_antenna in an empty build on a new machine: synthesis to the hold ECO, final and views; running when this table was written
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

@@ -11,7 +11,9 @@ top `ofe_top` with 44 SRAM macros.
 
 ![ofe_antenna after routing](runs/ofe_antenna_routed.png)
 
-The picture is the partition of the current RTL (run eco-3). The top after
+The picture is the partition of run eco-3, on the RTL before commit
+d70221e; the partition of the current RTL is being laid
+out again (eco-4). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
@@ -20,55 +22,52 @@ RTL of commit 1125ba1), and after detailed routing in
 of commit 1125ba1 before its ECO stage, drawn by the script of `make
 image-routed-ofe_top` from the routed database).
 
-The RTL changed after freeze at commit 1125ba1, which mends the frame
-alignment: the deskew window closes as soon as any antenna has held its
-marker for the skew tolerance, and after every frame start the
-participants' latency is trimmed back in symbol 0's cyclic prefix
-(doc/interface.rst, Alignment). Before it, an antenna ahead of the others
-that had missed one frame start was never taken again, and a lane that came
-back beyond the tolerance was taken and made the others overflow. The
-alignment bench (`scripts/align_sim.py`, 9 runs at `DESKEW_DEPTH` 16 and
-48) and new frames of the bench's silence and resets runs fail on the RTL
-before it and pass on it.
+The RTL changed after freeze at commit e7e9a2a in three steps, each of
+which mends the frame alignment (doc/interface.rst, Configuration packets
+and Alignment):
 
-The RTL changed again at commit f624756, which mends two
-more faults of the frame alignment (doc/interface.rst, Configuration
-packets and Alignment). A commit is now rejected with flag 6 when the
-prefix of symbol 0 is too short for the latency trim: with one carrier
-carrier 0's prefix must hold 2 x (`DESKEW_DEPTH` - 6) + 8 samples (92 at
-the default depth), with two carriers each prefix `DESKEW_DEPTH` - 2 (46).
-Before it, with a shorter prefix the trim could not read out the window's
-wait for a missing antenna, which came back at every frame start, so an
-antenna leading the others was never taken again. The symbol controller
-now opens no window in the 4 cycles from a frame start, until the released
-antennas show aligned. Before it, a lane that came to hold its marker in
-those cycles, while no antenna showed aligned yet, stopped the symbol
-timing of the frame just started, whose symbols then left with wrong data
-and no flag. Both mends are in top-level units (`ofe_cfg_decoder`,
-`ofe_symbol_ctrl`), so the partition's layout and sign-off below stand.
-The bench's resets run now expects the rejection of its 40-sample prefix
-and runs its trim case on a 92-sample prefix. The alignment bench gained
-16 runs of both faults at both depths, which fail on the RTL before the
-change; 14 of them pass on it. The two runs of `late_lanes_seed3` still
-fail and are listed as misses in `scripts/align_sim.py`: there antennas 4
-and 5 rejoin about 3 lane cycles beyond the tolerance, which the window
-allows at a rejoin, and leave lane 0 with 47 entries, so lane 0 overflows
-and loses its alignment when antennas 6 and 7 rejoin at the next frame
-start. That fault is open.
+- Commit 1125ba1: the deskew window closes as soon as any antenna has
+  held its marker for the skew tolerance, and after every frame start the
+  participants' latency is trimmed back in symbol 0's cyclic prefix.
+- Commit f624756: a commit is rejected with flag 6 when the prefix of
+  symbol 0 is too short for the trim (one carrier: 2 x (`DESKEW_DEPTH` -
+  6) + 8 samples, 92 at the default depth; two carriers: `DESKEW_DEPTH` -
+  2 each, 46), and the symbol controller opens no window in the 4 cycles
+  from a frame start.
+- Commit d70221e: each
+  partition's deskew reports `align_full` when it holds its marker with
+  `DESKEW_DEPTH` - 4 entries, and once an aligned participant does, the
+  frame start stops waiting for a rejoining antenna that is not ready yet,
+  which is left out with flag 5. Before it, an antenna taken about 3 lane
+  cycles beyond the tolerance at a rejoin could leave the earliest aligned
+  antenna with 47 entries, which then overflowed when other antennas
+  rejoined at the next frame start. It adds one output to the partition
+  (`align_full`, placed by the `align_*` line of the partition's pin order
+  file) and one bit to each antenna's feed register at the top.
 
-The partition `ofe_antenna` was laid out again on that RTL (eco-3, `make
+The alignment bench (`scripts/align_sim.py`, 41 runs at `DESKEW_DEPTH` 16
+and 48) passes on the current RTL with no listed miss. Its runs of each
+fault fail on the RTL before the mend: 9 before 1125ba1, 16 before f624756,
+and 6 before d70221e (`late_lanes_seed3`,
+`late_rejoin_wide_beyond` and `late_rejoin_wide_pair` at both depths, run
+with `--rtl` on the RTL of commit 06defb9). The bench's align run gained
+three short frames in which lanes 4 and 5 come back one lane cycle beyond
+the tolerance behind a deep lane 0 and are left out.
+
+The partition `ofe_antenna` was laid out on the RTL of f624756, whose
+partition is that of 1125ba1 (eco-3, `make
 views-ofe_antenna` in an empty build with the scripts of commit ff7ef74,
 runs/ofe_antenna_eco_3.rst). Its whole sign-off run with `--record`
 (`signoff run signoff/ofe_antenna.toml -j 4 --record`) read SIGNOFF PASS
-with 26 checks passed, setup +12.3 ps and hold +3.6 ps; the make stage's
-run before it had failed
-only `record`, because the cell count (19,658 against 19,134) and the wire
-length had moved with the RTL. The project's checks of the partition pass.
+with 26 checks passed, setup +12.3 ps and hold +3.6 ps. That layout is of
+the partition before commit d70221e, which adds a port and a
+register to it, so it is not the sign-off of the current partition. `make
+NUM_CORES=12 views-ofe_antenna` runs on the current RTL (eco-4) in an empty
+build on a new machine; its results are not in this README yet.
 
-The top has no layout of the current RTL. `make NUM_CORES=12
-final-ofe_top` was started on it in this machine's build (run place-13,
-scripts of commit 2f7783e) and had not finished its placement when this
-README was written. The figures that follow in this paragraph are of the
+The top has no layout of the current RTL. A top build on f624756's RTL
+(run place-13, scripts of commit 2f7783e) was stopped in its clock stage
+when the machine was replaced, and nothing of it was kept. The figures that follow in this paragraph are of the
 layout of commit 1125ba1's RTL, which was routed but never signed off. Its rebuild from
 synthesis on eco-3's views (`make final-ofe_top` in this machine's build,
 scripts of commit ff7ef74) counts 110,592 cells at synthesis (110,410
@@ -241,18 +240,19 @@ Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
 (final-9 and earlier) except those of place-12, cts-9 and route-8, on
 1125ba1's RTL; no top layout row is of the current RTL yet. The partition
-rows are of eco-3, on the current RTL, whose partition is unchanged since
-1125ba1. Top-level timing rests on the fake SRAMs' typical-only views
+rows are of eco-3, on the partition of 1125ba1 to f624756, before the
+d70221e; no partition layout row is of the current RTL yet.
+Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off bench run at 05f68b5 | met |
-| Bench run time | under 40 s in Verilator | 75 s of runs (bench item 52 s) at 05f68b5 beside place and route, after the rejoin cases added about 10 s; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench run at 05f68b5, sign-off runs on final-9 | open: 75 s in the last run |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at 05f68b5 | met, survivors listed in tb/pending |
-| Coverage | 90% of lines and branches | 99.42% of lines, 99.00% of branches | sign-off coverage check at 05f68b5 | met |
-| Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 23 of 25 runs pass; the 16 new runs (short prefix, late lanes, lone lead) fail on 2f7783e's RTL; `late_lanes_seed3` fails at both depths as a listed miss (antennas 4 and 5 rejoin 3 lane cycles beyond the tolerance, lane 0 is left with 47 entries and overflows when antennas 6 and 7 rejoin at the next frame start) | alignment bench at f624756 | open (listed miss) |
+| Bench on RTL | every run passes | 21 of 21 items | sign-off function checks at d70221e | met |
+| Bench run time | under 40 s in Verilator | 68 s of runs (bench item 104 s) at d70221e beside the partition's flow on 12 threads; 75 s (bench item 52 s) at 05f68b5 beside place and route; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench runs at d70221e and 05f68b5, sign-off runs on final-9 | open: 68 s in the last run |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at d70221e | met, survivors listed in tb/pending |
+| Coverage | 90% of lines and branches | 99.42% of lines, 99.01% of branches | sign-off coverage check at d70221e | met |
+| Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 41 of 41 runs pass, no listed miss; on 06defb9's RTL 6 of the late rejoin and late lanes runs fail (`late_lanes_seed3`, `late_rejoin_wide_beyond`, `late_rejoin_wide_pair`, both depths) | alignment bench at d70221e | met on RTL |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,658 cells at synthesis (19,134 before the alignment change) | eco-3 | met |
 | Top size (planned 38,000) | at most 57,000 cells | 110,592 cells at synthesis of 1125ba1's RTL (110,410 before it), buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +12.3 ps (sign-off; eco-2 +15.9 ps) | eco-3 | met |
@@ -283,9 +283,11 @@ and is an estimate.
 
 ## Closed and open
 
-Closed: the alignment change of commit 1125ba1 with its alignment bench
-at `DESKEW_DEPTH` 16 and 48 and the bench's new silence and resets frames;
-the partition laid out again on it and signed off (eco-3, SIGNOFF PASS);
+Closed: the alignment mends of commits 1125ba1, f624756 and d70221e on
+the RTL, with the alignment bench at `DESKEW_DEPTH` 16 and 48 (41 runs, no
+listed miss) and the bench's new silence, resets and align frames; the
+partition of 1125ba1 laid out and signed off (eco-3, SIGNOFF PASS), which
+is not the current partition;
 the hand-off targets for the top's LEF and Liberty per corner and for both
 levels' constraints of both modes (run on the partition only); the
 specification, interface and review table (doc/); the
@@ -311,10 +313,9 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: an aligned antenna can overflow when antennas beyond the tolerance
-rejoin on two frame starts in a row (`late_lanes_seed3` of the alignment
-bench, a listed miss); the top's layout and sign-off on the current RTL, which has only
-been started (place-13); the layout of 1125ba1's RTL was routed clean
+Open: the partition's layout and sign-off on the current RTL (eco-4,
+running); the top's layout and sign-off on the current RTL, which has not
+started (place-13, on f624756's RTL, was lost with its machine); the layout of 1125ba1's RTL was routed clean
 (route-8), its ECO stage's swaps left setup -13.9 ps and hold -27.4 ps in
 the flow's timing, and its insertion step's incremental route stopped with
 DRT-1231, a fault that the ECO script has not been mended for yet, and
@@ -329,7 +330,7 @@ needs a rebuilt tree (runs/ofe_top_flat_9.rst); flat timing's setup
 (-20.3 ps at SS on final-9), partly from the partition views' sharp clock
 edge, which the slow view now replaces by the feed's 60 ps
 (runs/ofe_top_views_slew.rst) but no top run has used yet; the bench's run
-time (75 s of runs in the last run against 40 s); the shortened 30 kHz
+time (68 s of runs in the last run against 40 s); the shortened 30 kHz
 subframe of the align run. The hand-off SDC of the functional mode that the
 flow writes (`6_final.sdc`) and the one that `make handoff` writes may name
 different reference registers of equal arrival. The top's setup (+2.8 ps on
