@@ -580,11 +580,11 @@ RTL freeze
 
 The RTL of both levels is frozen, together with the outline and the pin
 order. The die of ``ofe_top`` is 735.0 x 409.0 um (1.80 to 1) and the die of
-``ofe_antenna`` is 77.976 x 77.76 um. The partition's width follows from the
+``ofe_antenna`` is 77.976 x 78.03 um. The partition's width follows from the
 ring block above it (two 256x256 macros, the ring channel and the gap
 between blocks, an 84.0 um pitch less the 6 um channel). Its height places
 the synthesized cells and scan flops at 52%, so that the clock tree and the
-repairs bring it to 57.1% (eco-3) against the 58% target. The top's
+repairs bring it close to the 58% target (57.1% on eco-3). The top's
 width follows from eight partitions at that pitch and the output bay, and
 its height from the aspect ratio of 1.8 to 1, which leaves room above the
 ring band for the FFT. The pin order is the one in ``flow/pins``:

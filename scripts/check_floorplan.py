@@ -32,7 +32,7 @@ RULES = {
 }
 # Outlines frozen at RTL freeze, width and height in um
 OUTLINES = {
-    "ofe_antenna": (77.976, 77.76),
+    "ofe_antenna": (77.976, 78.03),
     "ofe_top": (735.0, 409.0),
 }
 HALO = 2.0

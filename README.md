@@ -227,12 +227,13 @@ Earlier top runs are in runs/: final-1, the first whole sign-off run
 
 RTL freeze is declared at commit e7e9a2a, with the outlines 735.0 x 409.0 um
 (top, 1.80 to 1) and 77.976 x 76.41 um (partition) and the pin order of
-`flow/pins`. The alignment change of commit 1125ba1 raised the partition's
-synthesized area (19,658 cells against 19,134), so its plan, which places
-the synthesized cells and scan flops at 52%, takes five more rows: the
-partition's outline is 77.976 x 77.76 um from eco-3 on, at 57.1% after
-routing against the 58% target, and the floorplan check holds both levels
-to 735.0 x 409.0 um and 77.976 x 77.76 um.
+`flow/pins`. The alignment changes raised the partition's synthesized area, so its
+plan, which places the synthesized cells and scan flops at 52%, takes more
+rows: five more with commit 1125ba1 (19,658 cells against 19,134; 77.976 x
+77.76 um on eco-3, at 57.1% after routing against the 58% target), and one
+more with d70221e, whose `align_full` register and port make the outline
+77.976 x 78.03 um (51.9% planned). The floorplan check holds both levels
+to 735.0 x 409.0 um and 77.976 x 78.03 um.
 
 ## Targets and results
 
