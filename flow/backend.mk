@@ -45,6 +45,7 @@ route-ofe_antenna: cts-ofe_antenna
 # Hold ECO on the routed database, which the stage keeps aside so that a
 # rerun starts from the route and not from its own result
 ECO_SCRIPTS := $(call hooks,eco.tcl)
+ECO_SETTINGS := ECO_SDC=4_shift.sdc ECO_HOLD_MARGIN=3
 
 eco-ofe_antenna: route-ofe_antenna
 	@$(call stage,ofe_antenna,eco) \
@@ -52,7 +53,7 @@ eco-ofe_antenna: route-ofe_antenna
 	  --result $(antenna_results)/5_4_routed.odb --result $(antenna_results)/5_route.odb \
 	  --clear '$(antenna_results)/5_4_eco*' \
 	  --run "test -f $(antenna_results)/5_4_routed.odb || cp $(antenna_results)/5_route.odb $(antenna_results)/5_4_routed.odb" \
-	  --run "$(antenna_orfs) ECO_SDC=4_shift.sdc RUN_SCRIPT=$(call hooks,eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run"
+	  $(foreach step,extract insert check,--run "$(antenna_orfs) $(ECO_SETTINGS) ECO_STEP=$(step) RUN_SCRIPT=$(call hooks,eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$(step) run")
 
 # Density fill, extraction, final database, GDS and the routed report
 final-ofe_antenna: eco-ofe_antenna
