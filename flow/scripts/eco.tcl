@@ -112,8 +112,8 @@ proc insert_hold_buffers { short margin } {
   # 38 metal spacings, 14 corner spacings, 12 end-of-line spacings, 5 min
   # widths of 9 nm slivers), and 495 after the first pass of this route,
   # 493 after the second and third. Further passes do not clear them, so
-  # the route stops after the first and sign-off's DRC and routing checks
-  # judge the result.
+  # the route ends with its second pass (-droute_end_iter 1 runs passes 0
+  # and 1), and sign-off's DRC and routing checks judge the result.
   puts "ECO: $count hold buffers, [dict size $touched] nets unrouted for the detailed router"
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -droute_end_iter 1 -verbose 1
