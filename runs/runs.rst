@@ -581,14 +581,24 @@ typical-only views, so every top-level figure is an estimate.
      - not run
      - not recorded
    * - eco-4
-     - the align_full change's RTL, scripts of 06defb9 (the partition's as at ff7ef74)
+     - d70221e's RTL, scripts of 4574efb up to the route, ECO stage of 166ecf5 and 895c987
      - ofe_antenna
-     - make NUM_CORES=12 views-ofe_antenna in an empty build on a new machine: synthesis to the hold ECO, final and views; running when this table was written
+     - make NUM_CORES=12 views-ofe_antenna in an empty build on a new machine: die 77.976 x 78.03 um, detailed route clean after five passes (6,813 to 0 markers) in 47 min; the ECO stage's port-buffer swap failed twice (chain head 122 um from the port; open scan_in_buffered_0), then one HB1xp67 before the chain head, routed incrementally (runs/ofe_antenna_eco_4.rst); whole sign-off run with --record: SIGNOFF PASS, 26 checks
+     - +14.4 (flow), +15.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0 (global route)
+     - 0 router violations in the route stage; sign-off drc and routing passed
+     - 3,239
+   * - place-14
+     - d70221e's RTL, scripts of 895c987
+     - ofe_top
+     - make NUM_CORES=11 final-ofe_top in this machine's build on eco-4's views, from synthesis (111,040 cells, buffers and ties aside, in sign-off's size count); plan 735.0 x 409.0 um with the 77.976 x 78.03 um partitions; in global placement when this table was written
      - not read
      - not read
      - not read
-     - not read
-     - not read
+     - not run
+     - not run
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

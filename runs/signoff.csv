@@ -1,18 +1,18 @@
 name,figure,value
 ofe_antenna,bench_symbol_cycles,32768
-ofe_antenna,cell_area_um2,3245.14
-ofe_antenna,core_area_um2,5731.69
-ofe_antenna,die_area_um2,6063.41
+ofe_antenna,cell_area_um2,3238.89
+ofe_antenna,core_area_um2,5752.16
+ofe_antenna,die_area_um2,6084.47
 ofe_antenna,excepted_endpoints,98
 ofe_antenna,exceptions,11
-ofe_antenna,hold_slack_ns,0.003581
+ofe_antenna,hold_slack_ns,0.006322
 ofe_antenna,max_delays_ns,1.4
 ofe_antenna,period_ns,0.8138
-ofe_antenna,power_mw,2.54454
-ofe_antenna,setup_slack_ns,0.012322
-ofe_antenna,synth_cells,19658
-ofe_antenna,timed_endpoints,19241
-ofe_antenna,wire_length_um,75809.3
+ofe_antenna,power_mw,2.54468
+ofe_antenna,setup_slack_ns,0.015359
+ofe_antenna,synth_cells,19746
+ofe_antenna,timed_endpoints,19248
+ofe_antenna,wire_length_um,74914.9
 ofe_top,bench_symbol_cycles,32768
 ofe_top,cell_area_um2,24165.3
 ofe_top,core_area_um2,295528

@@ -11,9 +11,7 @@ top `ofe_top` with 44 SRAM macros.
 
 ![ofe_antenna after routing](runs/ofe_antenna_routed.png)
 
-The picture is the partition of run eco-3, on the RTL before commit
-d70221e; the partition of the current RTL is being laid
-out again (eco-4). The top after
+The picture is the partition of the current RTL (run eco-4). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
@@ -54,20 +52,29 @@ with `--rtl` on the RTL of commit 06defb9). The bench's align run gained
 three short frames in which lanes 4 and 5 come back one lane cycle beyond
 the tolerance behind a deep lane 0 and are left out.
 
-The partition `ofe_antenna` was laid out on the RTL of f624756, whose
-partition is that of 1125ba1 (eco-3, `make
-views-ofe_antenna` in an empty build with the scripts of commit ff7ef74,
-runs/ofe_antenna_eco_3.rst). Its whole sign-off run with `--record`
+The partition `ofe_antenna` was laid out again on the current RTL (eco-4,
+`make NUM_CORES=12 views-ofe_antenna` in an empty build, scripts of commit
+4574efb up to the route and the ECO stage of commits 166ecf5 and 895c987,
+runs/ofe_antenna_eco_4.rst). Its whole sign-off run with `--record`
 (`signoff run signoff/ofe_antenna.toml -j 4 --record`) read SIGNOFF PASS
-with 26 checks passed, setup +12.3 ps and hold +3.6 ps. That layout is of
-the partition before commit d70221e, which adds a port and a
-register to it, so it is not the sign-off of the current partition. `make
-NUM_CORES=12 views-ofe_antenna` runs on the current RTL (eco-4) in an empty
-build on a new machine; its results are not in this README yet.
+with 26 checks passed, setup +15.4 ps and hold +6.3 ps, and the project's
+checks of the partition (`make checks-ofe_antenna`) pass. Its ECO stage is
+new: the head of scan_in[0]'s chain now lies 122 um from the port, where
+the earlier in-place swap of the port buffer for a hold buffer left the
+net open, so the stage puts a hold buffer before each shift-mode endpoint
+short of 3 ps among the routed cells and routes the touched nets
+incrementally. The swap of eco-2 and eco-3 is no longer in the flow; it
+runs in `flow/scripts/eco.tcl` at commit 06defb9. Before, the partition
+of commits 1125ba1 to f624756 was signed off on eco-3 (SIGNOFF PASS, 26
+checks, setup +12.3 ps, hold +3.6 ps, runs/ofe_antenna_eco_3.rst).
 
-The top has no layout of the current RTL. A top build on f624756's RTL
-(run place-13, scripts of commit 2f7783e) was stopped in its clock stage
-when the machine was replaced, and nothing of it was kept. The figures that follow in this paragraph are of the
+The top has no layout of the current RTL yet. `make NUM_CORES=11
+final-ofe_top` was started on it and on eco-4's views in this machine's
+build (run place-14, scripts of commit 895c987): its plan keeps the die at
+735.0 x 409.0 um with the taller partitions, and it was in global placement
+when this README was written. A top build on f624756's RTL (run place-13)
+was stopped in its clock stage when the machine was replaced, and nothing
+of it was kept. The figures that follow in this paragraph are of the
 layout of commit 1125ba1's RTL, which was routed but never signed off. Its rebuild from
 synthesis on eco-3's views (`make final-ofe_top` in this machine's build,
 scripts of commit ff7ef74) counts 110,592 cells at synthesis (110,410
@@ -241,9 +248,7 @@ Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
 (final-9 and earlier) except those of place-12, cts-9 and route-8, on
 1125ba1's RTL; no top layout row is of the current RTL yet. The partition
-rows are of eco-3, on the partition of 1125ba1 to f624756, before the
-d70221e; no partition layout row is of the current RTL yet.
-Top-level timing rests on the fake SRAMs' typical-only views
+rows are of eco-4, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
@@ -254,10 +259,10 @@ and is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at d70221e | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | 99.42% of lines, 99.01% of branches | sign-off coverage check at d70221e | met |
 | Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 41 of 41 runs pass, no listed miss; on 06defb9's RTL 6 of the late rejoin and late lanes runs fail (`late_lanes_seed3`, `late_rejoin_wide_beyond`, `late_rejoin_wide_pair`, both depths) | alignment bench at d70221e | met on RTL |
-| Partition size (planned 24,000) | locked ceiling 48,000 | 19,658 cells at synthesis (19,134 before the alignment change) | eco-3 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 110,592 cells at synthesis of 1125ba1's RTL (110,410 before it), buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
-| Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +12.3 ps (sign-off; eco-2 +15.9 ps) | eco-3 | met |
-| Partition hold, routed, every corner, both modes | 0 ps | +3.6 ps (sign-off; eco-2 +2.9 ps) | eco-3 | met |
+| Partition size (planned 24,000) | locked ceiling 48,000 | 19,746 cells at synthesis (19,658 on eco-3, 19,134 before the alignment changes) | eco-4 | met |
+| Top size (planned 38,000) | at most 57,000 cells | 111,040 cells at synthesis of the current RTL (place-14), 110,592 at synthesis of 1125ba1's RTL, 110,410 before it, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size on place-14's synthesis and at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
+| Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.4 ps (sign-off; eco-3 +12.3 ps) | eco-4 | met |
+| Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off; eco-3 +3.6 ps) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
@@ -269,26 +274,27 @@ and is an estimate.
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
-| Partition utilization | 58% | 57.1% routed (own check) | eco-3 | met |
-| SLVT share | at most 28% of cells | 17.4% partition (eco-3), 11.4% top (own check; 11.3% in the ECO stage's count) | eco-3, final-9 | met |
+| Partition utilization | 58% | 56.8% routed (own check) | eco-4 | met |
+| SLVT share | at most 28% of cells | 18.2% partition (eco-4), 11.4% top (own check; 11.3% in the ECO stage's count) | eco-4, final-9 | met |
 | core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF; balanced to the FFT's widest gated groups, partitions padded by 188 to 380 ps (runs/ofe_top_flat_9.rst) | final-9 (as final-6 to final-8) | open, in tb/pending |
-| core_clk tree inside the partition | part of the above | 227.1 to 261.3 ps, skew 34.2 ps (SS, routed) | eco-3 | part of the above |
+| core_clk tree inside the partition | part of the above | 214.0 to 255.1 ps, skew 41.1 ps (SS, routed) | eco-4 | part of the above |
 | Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-9 | met |
 | Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-9 | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-3 (partition), final-9 (also final-6 to final-8) | met |
-| DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-3, make signoff-ofe_top at 39992fa (final-9) | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains, 3,784 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-3, make checks-ofe_top at 39992fa (final-9) | met |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-4 (partition), final-9 (also final-6 to final-8) | met |
+| DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) on eco-3 (current RTL), SIGNOFF PASS (26 checks) on eco-2 before it; top: no run on the current RTL; top on final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 (the run at 39992fa read SIGNOFF FAIL with 27 passed, slack failing only on its two stale pending rows) | make signoff at c133d69, eco-2, sign-off runs at 39992fa and b7664d2 | partition met, top open (no layout of the current RTL; size) |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (26 checks) on eco-4 (current RTL), SIGNOFF PASS (26 checks) on eco-3 and eco-2 before it; top: no run on the current RTL; top on final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 (the run at 39992fa read SIGNOFF FAIL with 27 passed, slack failing only on its two stale pending rows) | partition sign-off run on eco-4, sign-off runs at 39992fa and b7664d2 | partition met, top open (no layout of the current RTL; size) |
 
 ## Closed and open
 
 Closed: the alignment mends of commits 1125ba1, f624756 and d70221e on
 the RTL, with the alignment bench at `DESKEW_DEPTH` 16 and 48 (41 runs, no
 listed miss) and the bench's new silence, resets and align frames; the
-partition of 1125ba1 laid out and signed off (eco-3, SIGNOFF PASS), which
-is not the current partition;
+partition of the current RTL laid out and signed off (eco-4, SIGNOFF PASS,
+26 checks), with a hold ECO on the routed database that inserts and routes
+a hold buffer;
 the hand-off targets for the top's LEF and Liberty per corner and for both
 levels' constraints of both modes (run on the partition only); the
 specification, interface and review table (doc/); the
@@ -314,14 +320,13 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the partition's layout and sign-off on the current RTL (eco-4,
-running); the top's layout and sign-off on the current RTL, which has not
-started (place-13, on f624756's RTL, was lost with its machine); the layout of 1125ba1's RTL was routed clean
+Open: the top's layout and sign-off on the current RTL, which has only
+been started (place-14); the layout of 1125ba1's RTL was routed clean
 (route-8), its ECO stage's swaps left setup -13.9 ps and hold -27.4 ps in
 the flow's timing, and its insertion step's incremental route stopped with
 DRT-1231, a fault that the ECO script has not been mended for yet, and
 with it the top's hand-off views and flat
-timing, which have not run on a routed top of this RTL; the top's cell count (110,592
+timing, which have not run on a routed top of this RTL; the top's cell count (111,040
 at synthesis against 57,000), the one item that kept the last top layout's
 sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
 final-9), which no mapping or storage change tried reaches
