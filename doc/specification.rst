@@ -161,7 +161,11 @@ window closes at the latest when the earliest holding marker has waited
 then waits for at most the release margin of 4 entries at the latest
 participant, so the fullest buffer at a frame start holds at most
 ``DESKEW_DEPTH`` - 2 entries and an antenna inside the tolerance never
-overflows. The trim reads the surplus of every participant out of the
+overflows. At a rejoin the frame start stops waiting for a rejoining
+antenna that is not ready as soon as an aligned participant holds
+``DESKEW_DEPTH`` - 4 entries (``align_full``), and leaves it out, so an
+antenna that comes back beyond the tolerance cannot take the aligned
+antennas past that bound either. The trim reads the surplus of every participant out of the
 prefix of symbol 0 in extra ticks that the symbol controller gives halfway
 between two ticks, so the participant with the latest marker holds 4 or 5
 entries at a tick after every frame start, as after the first alignment.
