@@ -64,7 +64,8 @@ the earlier in-place swap of the port buffer for a hold buffer left the
 net open, so the stage puts a hold buffer before each shift-mode endpoint
 short of 3 ps among the routed cells and routes the touched nets
 incrementally. The swap of eco-2 and eco-3 is no longer in the flow; it
-runs in `flow/scripts/eco.tcl` at commit 06defb9. Before, the partition
+stays in `flow/retired/eco_port_swap.tcl`, outside the build and CI, and
+runs as `flow/scripts/eco.tcl` at commit 06defb9. Before, the partition
 of commits 1125ba1 to f624756 was signed off on eco-3 (SIGNOFF PASS, 26
 checks, setup +12.3 ps, hold +3.6 ps, runs/ofe_antenna_eco_3.rst).
 
@@ -392,7 +393,7 @@ keep results between checkouts.
 | tb/, tests/cases/ | top-level bench and its generated cases (`scripts/gen_cases.py`) |
 | tests/unit/ | unit benches of the FFT, antenna, control, ring and crossing, and the four-state bench |
 | constraints/ | SDC per level and mode, and the flat top's crossing bounds |
-| flow/ | ORFS configurations, hooks, back-end rules and pin orders |
+| flow/ | ORFS configurations, hooks, back-end rules and pin orders; flow/retired/ holds ECO scripts that the current layouts no longer use, outside the build |
 | scripts/ | CI, case and table generators, and the project's own checks |
 | signoff/, designs/ | sign-off configurations, locked limits, design files |
 | runs/ | table of runs, run records and layout pictures |
