@@ -593,11 +593,11 @@ typical-only views, so every top-level figure is an estimate.
    * - place-14
      - d70221e's RTL, scripts of 895c987
      - ofe_top
-     - make NUM_CORES=11 final-ofe_top in this machine's build on eco-4's views, from synthesis (111,040 cells, buffers and ties aside, in sign-off's size count); plan 735.0 x 409.0 um with the 77.976 x 78.03 um partitions; in global placement when this table was written
-     - not read
-     - not read
-     - not read
-     - not run
+     - make NUM_CORES=11 final-ofe_top in this machine's build on eco-4's views, from synthesis (111,040 cells, buffers and ties aside, in sign-off's size count); plan 735.0 x 409.0 um with the 77.976 x 78.03 um partitions; placed in 58 min (make report-ofe_top: ideal clocks, global route without overflow, M2 at 12.48%, 1,394,991 um); in its clock stage when this table was written; picture runs/ofe_top_placed.png
+     - -24.4 (placement)
+     - -69.8 (placement)
+     - -17.9 (placement, ideal clocks)
+     - 0 (global route)
      - not run
      - not recorded
 

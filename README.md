@@ -14,8 +14,8 @@ top `ofe_top` with 44 SRAM macros.
 The picture is the partition of the current RTL (run eco-4). The top after
 placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
-[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-12, on the
-RTL of commit 1125ba1), and after detailed routing in
+[runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-14, on the
+current RTL), and after detailed routing in
 [runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-8, the RTL
 of commit 1125ba1 before its ECO stage, drawn by the script of `make
 image-routed-ofe_top` from the routed database).
@@ -72,8 +72,12 @@ checks, setup +12.3 ps, hold +3.6 ps, runs/ofe_antenna_eco_3.rst).
 The top has no layout of the current RTL yet. `make NUM_CORES=11
 final-ofe_top` was started on it and on eco-4's views in this machine's
 build (run place-14, scripts of commit 895c987): its plan keeps the die at
-735.0 x 409.0 um with the taller partitions, and it was in global placement
-when this README was written. A top build on f624756's RTL (run place-13)
+735.0 x 409.0 um with the taller partitions, and its placement (58 min on
+11 threads) reads setup -24.4 ps (TNS -69.8 ps) and hold -17.9 ps at SS
+with ideal clocks and a global route without overflow (M2 at 12.5% of its
+capacity; `make report-ofe_top`), against place-12's -45.3 ps. Its clock
+stage was running when this README was written; route, ECO, final stage,
+sign-off, hand-off views and flat timing have not run on it. A top build on f624756's RTL (run place-13)
 was stopped in its clock stage when the machine was replaced, and nothing
 of it was kept. The figures that follow in this paragraph are of the
 layout of commit 1125ba1's RTL, which was routed but never signed off. Its rebuild from
@@ -248,7 +252,8 @@ to 735.0 x 409.0 um and 77.976 x 78.03 um.
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
 (final-9 and earlier) except those of place-12, cts-9 and route-8, on
-1125ba1's RTL; no top layout row is of the current RTL yet. The partition
+1125ba1's RTL, and place-14's placement figure, the only top figure of the
+current RTL. The partition
 rows are of eco-4, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
@@ -264,7 +269,7 @@ and is an estimate.
 | Top size (planned 38,000) | at most 57,000 cells | 111,040 cells at synthesis of the current RTL (place-14), 110,592 at synthesis of 1125ba1's RTL, 110,410 before it, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size on place-14's synthesis and at ff7ef74, sign-off on final-3, final-4 and final-6 to final-9 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.4 ps (sign-off; eco-3 +12.3 ps) | eco-4 | met |
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off; eco-3 +3.6 ps) | eco-4 | met |
-| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -31.1 ps, TNS -0.15 ns | place-9 | met |
+| Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -24.4 ps, TNS -0.07 ns (current RTL); place-9: -31.1 ps, TNS -0.15 ns | place-14, place-9 | met |
 | Top after the clock tree | setup and hold met | setup -41.2 ps, hold -134.6 ps after 7,459 hold buffers (2,969 endpoints under 0) | cts-2 | open |
 | Top after the clock tree, with the test nets repaired | setup and hold met | setup -55.8 ps, hold -105.2 ps after 13,534 hold buffers in three passes | cts-3 | open |
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
