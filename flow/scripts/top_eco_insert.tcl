@@ -631,6 +631,11 @@ set new_names [dict create]
 foreach inst $::new_cells {
   dict set new_names $inst 1
 }
+# One free site each side of a new cell, so that it does not abut a routed
+# cell whose pins the detailed router then has to reach again
+foreach inst $::new_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new_names $inst] } {
     $inst setPlacementStatus LOCKED
@@ -680,8 +685,50 @@ dict for {net _} $::touched {
   }
 }
 puts "ECO insert: [llength $::new_cells] new cells, $destroyed nets unrouted for the detailed router"
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -droute_end_iter 8 -verbose 1
+# The detailed router, started on a routed database, can stop with DRT-1231
+# (a pin without an access point), also on a net that the step did not
+# touch: on route-8 at the scan enable pin of g_ring[0].u_ring/pack_low[111]
+# in its first pass. Such a stop is caught, the wires of every net on the
+# named pin's cell are destroyed, so that the router reaches the cell's pins
+# afresh, and the route runs again, at most four times. Any other error,
+# or the same pin twice, stops the stage.
+set failed_pins [dict create]
+for { set attempt 1 } { 1 } { incr attempt } {
+  utl::teeStringBegin
+  set status [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+      -droute_end_iter 8 -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if { $status == 0 } {
+    break
+  }
+  if { $message != "DRT-1231" || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name] } {
+    error "ECO insert: detailed route stopped: $message"
+  }
+  if { $attempt >= 4 || [dict exists $failed_pins $pin_name] } {
+    error "ECO insert: detailed route stopped with DRT-1231 at $pin_name on attempt $attempt"
+  }
+  dict set failed_pins $pin_name 1
+  set split [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr { $split - 1 }]]]
+  if { $inst == "NULL" } {
+    error "ECO insert: DRT-1231 names $pin_name, whose cell is not in the database"
+  }
+  set cleared {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    lappend cleared [$net getName]
+  }
+  puts "ECO insert: detailed route attempt $attempt stopped with DRT-1231 at $pin_name; wires destroyed on [join $cleared {, }], routing again"
+}
 if { ![design_is_routed] } {
   utl::error FLW 913 "ECO insert: nets are left unrouted"
 }
