@@ -593,12 +593,32 @@ typical-only views, so every top-level figure is an estimate.
    * - place-14
      - d70221e's RTL, scripts of 895c987
      - ofe_top
-     - make NUM_CORES=11 final-ofe_top in this machine's build on eco-4's views, from synthesis (111,040 cells, buffers and ties aside, in sign-off's size count); plan 735.0 x 409.0 um with the 77.976 x 78.03 um partitions; placed in 58 min (make report-ofe_top: ideal clocks, global route without overflow, M2 at 12.48%, 1,394,991 um); in its clock stage when this table was written; picture runs/ofe_top_placed.png
+     - make NUM_CORES=11 final-ofe_top in this machine's build on eco-4's views, from synthesis (111,040 cells, buffers and ties aside, in sign-off's size count); plan 735.0 x 409.0 um with the 77.976 x 78.03 um partitions; placed in 58 min (make report-ofe_top: ideal clocks, global route without overflow, M2 at 12.48%, 1,394,991 um); continued as cts-10; picture runs/ofe_top_placed.png
      - -24.4 (placement)
      - -69.8 (placement)
      - -17.9 (placement, ideal clocks)
      - 0 (global route)
      - not run
+     - not recorded
+   * - cts-10
+     - d70221e's RTL, scripts of 895c987
+     - ofe_top
+     - the clock stage of place-14's build, resumed by make NUM_CORES=13 final-ofe_top (43 min on 13 threads): tree balanced to 814.9 ps at FFT stage 10's multiplier output registers (cts-9: 828.2 ps), the partitions adding 231.0 ps inside; hold repair in three passes (42,875, 7,669 and 9 endpoints under the margin at their starts, 1,853 and 8,071 hold buffers in the first two), the third ending on the configuration decoder's layout_ok from cfg_data; continued as route-9
+     - -25.8 (clock stage)
+     - -142.4 (clock stage)
+     - -21.5 (clock stage)
+     - not run
+     - not run
+     - not recorded
+   * - route-9
+     - d70221e's RTL, scripts of 895c987, ECO insertion of 4fa1ab0
+     - ofe_top
+     - the route stage of the same make run: global route without overflow (209,700 nets, 1,659,606 um, M2 at 16.8% of its capacity), detailed route clean after six passes (41,617, 5,473, 3,564, 101, 1, 0 router markers) in 2 h 47 min on 13 threads, 33.1 GB at peak (route-8: ten passes in 3 h 43 min on 12); extracted in the ECO stage: setup -92.4 ps at SS on 39 endpoints, hold -25.4 ps at SS, -36.2 ps at TT and -66.8 ps at FF on 1,148 endpoints; the ECO stage's 853 swaps (SLVT share 10.7%) left setup -41.1 ps on 4 endpoints (u_cfg_decoder/commit_taken, commit_ok and clear_ok from cfg_data, clocked at 646.6 ps against the port budget's reference register, u_fft/g_stage[10].g_twiddle.u_coefficient/position[0], at 775.0 ps, and one ring clock gate enable at -0.2 ps) and hold -30.0 ps at FF on 24 endpoints (u_fft_input/pair_bus registers among them), +0.9 ps at SS and +5.0 ps at TT; its insertion step (4 driver clones, no input buffer moved, delay cells) was running when this table was written; picture runs/ofe_top_routed.png of the routed database before the ECO stage
+     - -92.4 (flow's extraction, 39 endpoints); -41.1 after the swaps
+     - not read
+     - -66.8 (FF, flow's extraction); -30.0 after the swaps
+     - 0 (global route)
+     - 0 router violations
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

@@ -16,8 +16,8 @@ placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-14, on the
 current RTL), and after detailed routing in
-[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-8, the RTL
-of commit 1125ba1 before its ECO stage, drawn by the script of `make
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-9, the
+current RTL before its ECO stage, drawn by the script of `make
 image-routed-ofe_top` from the routed database).
 
 The RTL changed after freeze at commit e7e9a2a in three steps, each of
@@ -69,15 +69,36 @@ runs as `flow/scripts/eco.tcl` at commit 06defb9. Before, the partition
 of commits 1125ba1 to f624756 was signed off on eco-3 (SIGNOFF PASS, 26
 checks, setup +12.3 ps, hold +3.6 ps, runs/ofe_antenna_eco_3.rst).
 
-The top has no layout of the current RTL yet. `make NUM_CORES=11
+The top of the current RTL is routed but has no final layout yet. `make NUM_CORES=11
 final-ofe_top` was started on it and on eco-4's views in this machine's
 build (run place-14, scripts of commit 895c987): its plan keeps the die at
 735.0 x 409.0 um with the taller partitions, and its placement (58 min on
 11 threads) reads setup -24.4 ps (TNS -69.8 ps) and hold -17.9 ps at SS
 with ideal clocks and a global route without overflow (M2 at 12.5% of its
-capacity; `make report-ofe_top`), against place-12's -45.3 ps. Its clock
-stage was running when this README was written; route, ECO, final stage,
-sign-off, hand-off views and flat timing have not run on it. A top build on f624756's RTL (run place-13)
+capacity; `make report-ofe_top`), against place-12's -45.3 ps. The same
+make run, resumed with 13 threads, built the clock tree (cts-10, 43 min),
+balanced to 814.9 ps at FFT stage 10's multiplier registers, and after
+hold repair with about 9,900 buffers read setup -25.8 ps (TNS -142.4 ps)
+and hold -21.5 ps with placement parasitics. It routed (route-9) without
+global-route overflow and in detail clean after six passes (41,617 router
+markers after the first, 0 after the sixth) in 2 h 47 min, against
+route-8's ten passes in 3 h 43 min. Extracted in the ECO stage, it reads
+setup -92.4 ps at SS on 39 endpoints and hold -25.4 ps at SS, -36.2 ps at
+TT and -66.8 ps at FF (1,148 endpoints). The stage's 853 threshold-voltage
+swaps (SLVT share 10.7%) leave setup -41.1 ps on 4 endpoints and hold
+-30.0 ps at FF on 24 (the FFT input's `pair_bus` registers among them),
++0.9 ps at SS and +5.0 ps at TT. Three of the setup endpoints are the
+configuration decoder's `commit_taken`, `commit_ok` and `clear_ok`, reached
+from `cfg_data`: the decoder is clocked at 646.6 ps, while the port budget
+refers to the register nearest the mean clock arrival, clocked at
+775.0 ps, so the ports' paths lose 128 ps against the budget (111 ps on
+route-8, where the swaps left -13.9 ps). The stage's insertion step (driver
+clones, delay cells and their incremental route) was running when this
+README was written, and the final stage, sign-off, hand-off views and flat
+timing have not run on this layout. Neither the swaps nor the insertion
+step move the decoder's clock, so the ports' setup is expected to stay open
+on route-9 until the clock stage balances the decoder to the budget's
+reference register. A top build on f624756's RTL (run place-13)
 was stopped in its clock stage when the machine was replaced, and nothing
 of it was kept. The figures that follow in this paragraph are of the
 layout of commit 1125ba1's RTL, which was routed but never signed off. Its rebuild from
@@ -117,9 +138,10 @@ then stopped in its first pass with DRT-1231 (no access point at the scan
 enable pin of `g_ring[0].u_ring/pack_low[111]`), after 78 min of the
 stage, so the ECO stage has no result on route-8 yet. Two of the clones
 sit on scan_en buffer nets whose far pins read 322.8 and 332.7 ps of slew;
-whether the stop comes from them is not traced. A router stop on an access
-point has been cleared elsewhere by destroying the wires of the named
-pin's nets and routing again, which the step does not do yet. Every top-level sign-off figure below, final-9 and earlier,
+whether the stop comes from them is not traced. Since commit 4fa1ab0 the step
+gives each new cell a free site on either side, and after a DRT-1231 stop
+it destroys the wires of every net on the named pin's cell and routes
+again, at most four times; route-9's ECO stage is the first to run it. Every top-level sign-off figure below, final-9 and earlier,
 is of the RTL before commit 1125ba1 (frozen at e7e9a2a): the current top
 RTL has no final layout, no sign-off run, no hand-off views (`make
 views-ofe_top`, `make handoff`) and no flat timing yet, and the top is not
@@ -252,8 +274,8 @@ to 735.0 x 409.0 um and 77.976 x 78.03 um.
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. Top-level layout rows are of the RTL before commit 1125ba1
 (final-9 and earlier) except those of place-12, cts-9 and route-8, on
-1125ba1's RTL, and place-14's placement figure, the only top figure of the
-current RTL. The partition
+1125ba1's RTL, and those of place-14, cts-10 and route-9, the only top
+figures of the current RTL. The partition
 rows are of eco-4, on the current RTL. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
@@ -275,6 +297,8 @@ and is an estimate.
 | Top after the clock tree (own balance on M6 estimates, gate subtrees delayed whole) | setup and hold met | setup -20.9 ps (TNS -0.76 ns), hold -18.7 ps, placement parasitics | cts-5 | open |
 | Top after the clock tree (latest gate fed from higher up, port hold on short branches) | setup and hold met | setup -3.2 ps (TNS -3.2 ps), hold +1.4 ps, placement parasitics; balance target 777.0 ps | cts-7 | open until routed |
 | Top routed on 1125ba1's RTL, flow's extraction, SS, TT and FF | setup and hold met | routed: setup -93.4 ps (45 endpoints, TNS -1.46 ns), hold -42.0 / -23.5 / -17.1 ps; after the ECO stage's 340 swaps: setup -13.9 ps (2 endpoints), hold -27.4 / -15.4 / -9.8 ps (1 endpoint each, `cfg_data` to `u_cfg_decoder/clear_ok`); after its 3 clones and 13 delay cells, before their route: setup -13.7 ps, hold -3.9 / +2.2 / +3.7 ps; its incremental route stopped with DRT-1231 | route-8 | open |
+| Top after the clock tree, current RTL | setup and hold met | setup -25.8 ps (TNS -0.14 ns), hold -21.5 ps after about 9,900 hold buffers, placement parasitics; balance target 814.9 ps | cts-10 | open until routed |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | routed clean (0 router markers after six passes): setup -92.4 ps (39 endpoints), hold -25.4 / -36.2 / -66.8 ps (1,148 endpoints at FF); after the ECO stage's 853 swaps: setup -41.1 ps (4 endpoints, `cfg_data` to `u_cfg_decoder/commit_taken`, the decoder clocked 128 ps before the port budget's reference register), hold +0.9 / +5.0 / -30.0 ps (24 endpoints at FF, `u_fft_input/pair_bus`); insertion step running at this README's commit | route-9 | open |
 | Top after the ECO stage (threshold-voltage swaps, flow's extraction) | setup and hold met | setup -2.6 ps (1 endpoint), hold +1.9 ps at SS, +2.0 ps at TT, -3.2 ps at FF (1), from -76.0 ps and -28.0 ps (top-eco-2: -0.8 ps at TT, -10.3 ps at FF on 7) | top-eco-3 | open |
 | Top routed, extracted, SS and FF, 5% OCV | setup and hold met | sign-off on final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode; final-8: setup -2.3 ps at SS (2 endpoints, through the insertion step's delay cells), shift-mode hold -10.2 ps at SS (3) and -0.7 ps at TT (1); final-7: setup -1.4 ps (1), hold -0.7 ps at TT and -4.0 ps at FF, shift -11.9 / -8.3 / -8.3 ps; final-4: setup -76.0 ps (13), hold -27.4 / -21.8 / -28.0 ps (542 at FF) | final-9 (slack check: PASS, 36 of 36, with the pending rows out), final-8, final-7, final-4 | met |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
@@ -326,13 +350,12 @@ simulation and crossing latency) and of the top (scan shift through all 24
 chains, Gray buses at SS and FF, SLVT share and channels pass; flat timing
 runs and fails on setup and the core_clk tree).
 
-Open: the top's layout and sign-off on the current RTL, which has only
-been started (place-14); the layout of 1125ba1's RTL was routed clean
-(route-8), its ECO stage's swaps left setup -13.9 ps and hold -27.4 ps in
-the flow's timing, and its insertion step's incremental route stopped with
-DRT-1231, a fault that the ECO script has not been mended for yet, and
-with it the top's hand-off views and flat
-timing, which have not run on a routed top of this RTL; the top's cell count (111,040
+Open: the top's layout and sign-off on the current RTL, which is routed
+clean (route-9) but whose ECO stage's swaps leave setup -41.1 ps on the
+configuration decoder's port paths and hold -30.0 ps at FF in the flow's
+timing, and whose insertion step, final stage, sign-off, hand-off views
+(`make views-ofe_top`, `make handoff`) and flat timing have not finished
+or run; the top's cell count (111,040
 at synthesis against 57,000), the one item that kept the last top layout's
 sign-off open (SIGNOFF OPEN, 28 passed, in the whole run at b7664d2 on
 final-9), which no mapping or storage change tried reaches
