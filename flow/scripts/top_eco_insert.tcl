@@ -118,6 +118,15 @@ proc port_wire_delay { port pin kind } {
   return [expr { max(0.0, [get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]) }]
 }
 
+# An endpoint's setup slack at SS, or 1e9 where no path reaches it
+proc setup_slack { endpoint } {
+  set slack 1e9
+  foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] {
+    set slack [get_property $path slack]
+  }
+  return $slack
+}
+
 proc worst_slack_all { kind } {
   set worst 1e9
   foreach corner $::env(CORNERS) {
@@ -342,7 +351,7 @@ foreach setup_end $setup_ends {
   set_load 0.5 [get_nets $port_name]
   set_load [expr { $port_load + $output_load }] $output_net
   carry_delay [get_full_name $buffer] $wire_max 0.0
-  set after_setup [get_property [lindex [find_timing_paths -to [get_pins $end_name] -path_delay max -scenes slow] 0] slack]
+  set after_setup [setup_slack $end_name]
   puts [format "ECO insert: %s moved to its port: wire %.1f fF and %.1f ps, setup at %s %.1f -> %.1f ps" \
           [get_full_name $buffer] $port_load $wire_max $end_name $end_slack $after_setup]
   dict set moved $port_name 1
@@ -358,6 +367,114 @@ foreach setup_end $setup_ends {
     $port_name $end_name $end_slack $hold]
 }
 puts "ECO insert: [dict size $moved] input buffers moved to their ports"
+
+# Setup: sizing. Where an endpoint is still under the margin, each standard
+# cell on its worst path is tried at the larger drives of its own function
+# and threshold voltage, and kept at the one that gains most at the
+# endpoint, as long as every path through it keeps the hold margin plus the
+# shift mode's 12 ps offset on port paths at every corner. On route-9 the
+# configuration decoder's port paths to commit_taken, commit_ok and
+# clear_ok missed setup by up to 41.1 ps after the swaps, through seven
+# gates of SLVT cells at their smallest drives, and their hold slack left
+# no room for an earlier capture clock (each endpoint's setup and
+# shift-mode hold slack summed to -6 to -16 ps). A sized cell is legalized
+# with the new cells, and its nets are routed again.
+proc larger_drives { master } {
+  if { ![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive suffix vt] } {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells "*/${base}x*_ASAP7_75t_${vt}"] {
+    set name [get_name $cell]
+    if { [regexp {^.+x([0-9]+)(f?)_ASAP7_75t_} $name -> other] && $other > $drive
+         && ![regexp {x[0-9]*p|xp} $name] && [lsearch -exact $found $name] < 0 } {
+      lappend found $name
+    }
+  }
+  return $found
+}
+proc through_hold { pin_name } {
+  set hold 1e9
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -through [get_pins $pin_name] -path_delay min -scenes $corner] {
+      set hold [expr { min($hold, [get_property $path slack]) }]
+    }
+  }
+  return $hold
+}
+set sized 0
+set size_ends {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $setup_margin] {
+  lappend size_ends [get_full_name [get_property $path endpoint]]
+}
+foreach end_name $size_ends {
+  set tried [dict create]
+  for { set step 0 } { $step < 12 } { incr step } {
+    set path [lindex [find_timing_paths -to [get_pins $end_name] -path_delay max -scenes slow] 0]
+    if { $path == "" } {
+      break
+    }
+    set slack [get_property $path slack]
+    if { $slack >= $setup_margin } {
+      break
+    }
+    set cell_names {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin is_port] || [get_property $pin direction] != "output" } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [regexp {_ASAP7_75t_} [get_property $cell ref_name]] && [get_pins -quiet [get_full_name $cell]/CLK] == "" } {
+        lappend cell_names [get_full_name $cell]
+      }
+    }
+    set best ""
+    set best_slack $slack
+    foreach cell_name $cell_names {
+      if { [dict exists $tried $cell_name] } {
+        continue
+      }
+      dict set tried $cell_name 1
+      set master [get_property [get_cells $cell_name] ref_name]
+      foreach larger [larger_drives $master] {
+        replace_cell [get_cells $cell_name] $larger
+        set after [setup_slack $end_name]
+        if { $after > $best_slack + 0.5 } {
+          set hold 1e9
+          foreach pin [get_pins -of_objects [get_cells $cell_name] -filter "direction==output"] {
+            set hold [expr { min($hold, [through_hold [get_full_name $pin]]) }]
+          }
+          if { $hold >= $hold_margin + 12.0 } {
+            set best [list $cell_name $larger $master]
+            set best_slack $after
+          }
+        }
+        replace_cell [get_cells $cell_name] $master
+      }
+    }
+    if { $best == "" } {
+      break
+    }
+    lassign $best cell_name larger master
+    replace_cell [get_cells $cell_name] $larger
+    set inst [sta::sta_to_db_inst [get_cells $cell_name]]
+    if { [lsearch -exact $::new_cells $inst] < 0 } {
+      lappend ::new_cells $inst
+    }
+    foreach pin [get_pins -of_objects [get_cells $cell_name]] {
+      set net [get_nets -of_objects $pin]
+      if { $net != "" } {
+        dict set ::touched [sta::sta_to_db_net $net] 1
+      }
+    }
+    puts $::insert_log [format "%s %s from %s for setup at %s, %.1f -> %.1f ps" $cell_name $larger $master $end_name $slack $best_slack]
+    incr sized
+  }
+  puts [format "ECO insert: %s setup %.1f ps after sizing" $end_name [setup_slack $end_name]]
+}
+puts "ECO insert: $sized cells sized"
 
 # Hold: the shift-mode list from top_eco_shift.tcl. A port path's slack in
 # shift mode moves with its slack here, so each listed endpoint gets a
@@ -381,24 +498,33 @@ proc hold_slack { endpoint corner } {
   return $slack
 }
 
-# Endpoints under the margin here, and the shift-mode ones, with the slack
-# that each needs here at each corner
+# The shift-mode endpoints, and the endpoints under the margin here, with
+# the slack that each needs here at each corner
 set targets [dict create]
+# A shift-mode endpoint that no path reaches in the functional mode (scan
+# enable and scan input pins, whose ports are held constant here) cannot be
+# timed in this session: it is left to the scan pins' cells below.
+set shift_only [dict create]
+dict for {endpoint corners} $shift {
+  dict for {corner slack} $corners {
+    set here [hold_slack $endpoint $corner]
+    if { $here >= 1e9 } {
+      dict set shift_only $endpoint $corner $slack
+      continue
+    }
+    dict set targets $endpoint $corner [expr { $here + $hold_margin - $slack }]
+  }
+}
+
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max $hold_margin] {
     set endpoint [get_property $path endpoint]
     if { ![get_property $endpoint is_port] } {
-      dict set targets [get_full_name $endpoint] $corner $hold_margin
-    }
-  }
-}
-dict for {endpoint corners} $shift {
-  dict for {corner slack} $corners {
-    set here [hold_slack $endpoint $corner]
-    set need [expr { $here + $hold_margin - $slack }]
-    if { ![dict exists $targets $endpoint $corner] || [dict get $targets $endpoint $corner] < $need } {
-      dict set targets $endpoint $corner $need
+      set name [get_full_name $endpoint]
+      if { ![dict exists $targets $name $corner] || [dict get $targets $name $corner] < $hold_margin } {
+        dict set targets $name $corner $hold_margin
+      }
     }
   }
 }
@@ -453,6 +579,9 @@ set roomed [dict create]
 proc hold_pin { endpoint corner threshold } {
   set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $corner] 0]
   set best ""
+  if { $path == "" } {
+    return ""
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin is_port] || [get_property $pin direction] != "input"
@@ -488,6 +617,9 @@ proc make_room { endpoint need } {
   set tried [dict create]
   while { $swaps < 8 } {
     set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] 0]
+    if { $path == "" } {
+      break
+    }
     set slack [get_property $path slack]
     if { $slack >= $need } {
       break
@@ -522,7 +654,7 @@ proc make_room { endpoint need } {
         replace_cell [get_cells $cell_name] $master
         continue
       }
-      set after [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -scenes slow] 0] slack]
+      set after [setup_slack $endpoint]
       puts $::insert_log [format "%s %s from %s for setup room at %s, %.1f -> %.1f ps, hold through it %.1f ps" \
         $cell_name $faster $master $endpoint $slack $after $hold]
       incr swaps
@@ -623,6 +755,79 @@ dict for {endpoint corners} $targets {
   }
 }
 report_hold "after the hold cells"
+
+# Scan pins: shift-mode endpoints that no path reaches in this session's
+# functional mode, where scan_en and scan_in are held constant. On route-9
+# these were 185 scan enable pins (SE) at FF and 77 at TT, by up to 6.8 ps,
+# and 20 scan input pins (SI) at FF, by up to 20.7 ps, after the swaps.
+# Their only timed paths are the shift mode's, whose setup has the scan
+# clock's 10 ns period (scan_en's budget is 2 ns), so a delay cell there
+# costs no setup that matters and changes no functional path. Each SI pin
+# gets a chain of cells at the pin; the short SE pins of one net get one
+# chain together, which drives them as a net of their own. Since this
+# session cannot time these paths, a chain's length comes from the shift-mode
+# deficit with 3 ps to spare, and each BUFx2 RVT cell is taken to add 10 ps
+# at FF, 14 ps at TT and 20 ps at SS: the library's delays at its lightest
+# load and fastest slew are 12.8, 17.1 and 24.4 ps (rise), 0.95 of them with
+# the early derate. Sign-off times the routed result.
+set scan_cell BUFx2_ASAP7_75t_R
+set scan_cell_delay [dict create fast 10.0 typ 14.0 slow 20.0]
+set scan_groups [dict create]
+dict for {endpoint corners} $shift_only {
+  set pin [get_pins $endpoint]
+  set name [get_property $pin lib_pin_name]
+  set need 0.0
+  dict for {corner slack} $corners {
+    set need [expr { max($need, ($hold_margin + 3.0 - $slack) / [dict get $scan_cell_delay $corner]) }]
+  }
+  set cells [expr { int(ceil($need)) }]
+  if { $name == "SI" } {
+    dict set scan_groups "SI $endpoint" [list [list $endpoint] $cells]
+  } elseif { $name == "SE" } {
+    set key "SE [get_full_name [get_nets -of_objects $pin]]"
+    set old [expr { [dict exists $scan_groups $key] ? [dict get $scan_groups $key] : [list {} 0] }]
+    lassign $old pins most
+    lappend pins $endpoint
+    dict set scan_groups $key [list $pins [expr { max($most, $cells) }]]
+  } else {
+    utl::error FLW 914 "ECO insert: $endpoint misses hold in shift mode and has no functional path, but is no scan pin"
+  }
+}
+set scan_count 0
+dict for {key group} $scan_groups {
+  lassign $group pin_names cells
+  if { $cells > 6 } {
+    utl::error FLW 915 "ECO insert: $key would need $cells delay cells"
+  }
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach pin_name $pin_names {
+    set pin [get_pins $pin_name]
+    lappend pins $pin
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr { ([tcl::mathop::+ {*}$xs] / [llength $xs]) / 1000.0 }]
+  set y [expr { ([tcl::mathop::+ {*}$ys] / [llength $ys]) / 1000.0 }]
+  dict set ::touched [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] 1
+  set loads $pins
+  for { set n 0 } { $n < $cells } { incr n } {
+    insert_buffer -buffer_cell $scan_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_scan -net_name eco_scan_net
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
+    set buffer_name [get_full_name $buffer]
+    estimate_load [get_nets -of_objects [get_pins $buffer_name/Y]]
+    lappend ::new_cells [sta::sta_to_db_inst $buffer]
+    dict set ::touched [sta::sta_to_db_net [get_nets -of_objects [get_pins $buffer_name/Y]]] 1
+    dict set ::touched [sta::sta_to_db_net [get_nets -of_objects [get_pins $buffer_name/A]]] 1
+    set loads [list [get_pins $buffer_name/A]]
+    incr scan_count
+  }
+  puts $::insert_log [format "%s: %d %s cells at %.2f,%.2f for %d pins" $key $cells $scan_cell $x $y [llength $pin_names]]
+}
+puts "ECO insert: $scan_count delay cells at [dict size $scan_groups] groups of scan pins"
 close $::insert_log
 
 # Legalize the new cells among the others, which stay where they are
