@@ -369,7 +369,8 @@ Supported carrier set-ups
      - 28
 
 The block does not check that CP lengths follow the table. A carrier with
-other lengths is processed as configured.
+other lengths is processed as configured, as long as its commit is accepted
+(see Configuration packets).
 
 Phase queues
 ~~~~~~~~~~~~
