@@ -66,13 +66,26 @@ synth-ofe_antenna:
 TOP_VIEWS ?= routed
 partition_views_stage := $(if $(filter placed,$(TOP_VIEWS)),abstract-ofe_antenna,views-ofe_antenna)
 
+# The configuration decoder's cones from cfg_data to its decode registers are
+# mapped again alone after synthesis, so that the mapper keeps them shallow
+# (flow/scripts/remap_cone.tcl gives the reason and proves the result equal).
+remap_registers := commit_taken commit_ok clear_ok layout_ok numerology_ok is_phase
+remap_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) $(macro_libs)
+remap_decoder = mkdir -p $(BUILD)/ofe_top/logs/asap7/ofe_top/base && \
+  REMAP_NETLIST=$(call results,ofe_top)/1_2_yosys.v REMAP_MODULE=ofe_cfg_decoder \
+  REMAP_REGISTERS='$(remap_registers)' REMAP_DIR=$(BUILD)/ofe_top/objects/remap \
+  LIB_FILES='$(remap_libs)' ABC_SCRIPT=$(FLOW_HOME)/scripts/abc_speed.script DONT_USE_CELLS='$(DONT_USE)' \
+  TMPDIR=/tmp yosys -q -l $(BUILD)/ofe_top/logs/asap7/ofe_top/base/1_2_remap.log -c $(PROJECT)/flow/scripts/remap_cone.tcl
+
 synth-ofe_top: $(partition_views_stage) block-link
 	@$(call stage,ofe_top,synth) --rtl-dir $(PROJECT)/rtl --rtl-top ofe_top \
-	  $(foreach file,$(call synth_inputs,ofe_top) $(partition_views),--input $(file)) \
+	  $(foreach file,$(call synth_inputs,ofe_top) $(partition_views) $(call hooks,remap_cone.tcl),--input $(file)) \
 	  --result $(call results,ofe_top)/1_synth.odb \
 	  --clear '$(call results,ofe_top)/1_*' --clear '$(call results,ofe_top)/clock_period.txt' \
 	  --run "$(call sdc_copy,ofe_top)" \
-	  --run "$(call orfs,ofe_top) do-yosys-canonicalize do-yosys do-1_synth"
+	  --run "$(call orfs,ofe_top) do-yosys-canonicalize do-yosys" \
+	  --run "$(remap_decoder)" \
+	  --run "$(call orfs,ofe_top) do-1_synth"
 
 # The stock hierarchical flow looks for the block under the top's own work
 # area, so that folder points at the partition's results.
