@@ -501,8 +501,9 @@ proc hold_slack { endpoint corner } {
 # The shift-mode endpoints, and the endpoints under the margin here, with
 # the slack that each needs here at each corner
 set targets [dict create]
-# A shift-mode endpoint that no path reaches in the functional mode (scan
-# enable and scan input pins, whose ports are held constant here) cannot be
+# A shift-mode endpoint that no path reaches in the functional mode (the
+# scan enable pins, since scan_en is held constant here; a scan input pin is
+# reached from the register before it and is timed as any other) cannot be
 # timed in this session: it is left to the scan pins' cells below.
 set shift_only [dict create]
 dict for {endpoint corners} $shift {
@@ -757,14 +758,13 @@ dict for {endpoint corners} $targets {
 report_hold "after the hold cells"
 
 # Scan pins: shift-mode endpoints that no path reaches in this session's
-# functional mode, where scan_en and scan_in are held constant. On route-9
-# these were 185 scan enable pins (SE) at FF and 77 at TT, by up to 6.8 ps,
-# and 20 scan input pins (SI) at FF, by up to 20.7 ps, after the swaps.
-# Their only timed paths are the shift mode's, whose setup has the scan
-# clock's 10 ns period (scan_en's budget is 2 ns), so a delay cell there
-# costs no setup that matters and changes no functional path. Each SI pin
-# gets a chain of cells at the pin; the short SE pins of one net get one
-# chain together, which drives them as a net of their own. Since this
+# functional mode, where scan_en is held constant: on route-9, scan enable
+# pins (SE) short by up to 6.8 ps at FF and TT after the swaps. Their only
+# timed paths are the shift mode's, whose setup has the scan clock's 10 ns
+# period (scan_en's budget is 2 ns), so a delay cell there costs no setup
+# that matters and changes no functional path. The short SE pins of one net
+# get one chain of cells together, which drives them as a net of their own;
+# a scan input pin (SI) that came here would get a chain of its own. Since this
 # session cannot time these paths, a chain's length comes from the shift-mode
 # deficit with 3 ps to spare, and each BUFx2 RVT cell is taken to add 10 ps
 # at FF, 14 ps at TT and 20 ps at SS: the library's delays at its lightest
