@@ -100,4 +100,8 @@ them out again, so that every port budget names its reference register
 (the one nearest the mean clock arrival) and the files need nothing beside
 them.
 
-Read the README for what is built so far and what is still open.
+The partition's views exist for the current RTL. The top's LEF, its
+Liberty views and the hand-off SDC of both levels in both modes have not
+been written for any layout of the current RTL, since no top layout of it
+is finished: they are open. Read the README for what is built so far and
+what is still open.

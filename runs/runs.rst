@@ -620,6 +620,36 @@ typical-only views, so every top-level figure is an estimate.
      - 0 (global route)
      - 0 router violations
      - not recorded
+   * - place-15
+     - d70221e's RTL, scripts of a18d79f (the decoder's cones mapped again after synthesis)
+     - ofe_top
+     - make NUM_CORES=12 final-ofe_top on a new machine's empty build, on eco-4's views rebuilt there (the same single ECO hold buffer as eco-4): 1.1104e+05 cells at synthesis (signoff run --only size); placed in 48 min (make report-ofe_top: ideal clocks, global route without overflow, M2 at 12.39%, 1,390,836 um); worst paths u_antenna7/ring_first to g_ring[7].u_ring/drop (-65.9 ps) and the reset to u_cfg_decoder/aligned_enabled[2] and [1] (-49.6, -44.5 ps); picture runs/ofe_top_placed.png; runs/ofe_top_current_rtl.rst
+     - -65.9 (placement)
+     - -834.1 (placement)
+     - -18.1 (placement, ideal clocks)
+     - 0 (global route)
+     - not run
+     - not recorded
+   * - cts-11
+     - d70221e's RTL, scripts of a18d79f
+     - ofe_top
+     - the clock stage of the same make run (35 min on 12 threads): tree balanced to 831.1 ps at u_fft_input/pair_bus[174] (cts-10: 814.9 ps), the partitions adding 231.0 ps inside and delayed by 236 to 428 ps; setup repair left u_cfg_decoder/clear_ok the worst endpoint within the 20 ps margin; hold repair in three passes (43,167, 7,389 and 76 endpoints under the margin at their starts); continued as route-10
+     - -36.7 (clock stage)
+     - -142.9 (clock stage)
+     - +10.7 (clock stage)
+     - not run
+     - not run
+     - not recorded
+   * - route-10
+     - d70221e's RTL, scripts of a18d79f
+     - ofe_top
+     - the route stage of the same make run: global route without overflow (M2 at 16.63% of its capacity, 1,654,006 um, 8 min); detailed route on 12 threads running when this table was written
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - running
+     - not recorded
 
 Records of the runs that decided something are in the .rst files beside
 this table.

@@ -1,0 +1,174 @@
+The top on the alignment mends' RTL (route-8, route-9, place-15)
+================================================================
+
+The alignment mends of commits 1125ba1, f624756 and d70221e change the
+top's symbol controller and configuration decoder and, with d70221e, add
+the partition's ``align_full`` output. This record keeps the top layouts
+made on that RTL. None of them has reached a final layout yet; the last
+finished top layout is final-9 (commit 39992fa, RTL frozen at e7e9a2a,
+runs/ofe_top_eco.rst). Timing at the top rests on the fake SRAMs'
+typical-only views and is an estimate.
+
+route-8: commit 1125ba1's RTL
+-----------------------------
+
+Rebuilt from synthesis on eco-3's partition views (``make final-ofe_top``,
+scripts of commit ff7ef74): 110,592 cells at synthesis (110,410 before; the
+trim's logic adds 182). Placement read setup -45.3 ps (TNS -566.5 ps) at
+SS with ideal clocks and a global route without overflow (place-12, ``make
+report-ofe_top``). The clock stage balanced the tree to 828.2 ps at the FFT
+input's registers (777.0 ps on route-7) and ended at setup -20.3 ps and
+hold -38.6 ps after repair (cts-9, placement parasitics, against route-7's
+-3.2 and +1.4 ps).
+
+The route stage (12 threads) routed globally without overflow and in
+detail clean after ten passes (44,847 router markers after the first, 0
+after the tenth) in 3 h 43 min, more than twice route-7's 1 h 36 min. With
+the flow's extraction it read setup -93.4 ps at SS on 45 endpoints (TNS
+-1.46 ns) and hold -42.0 ps at SS, -23.5 ps at TT and -17.1 ps at FF. The
+worst setup paths end at FFT stage 6's written flags and start at the
+stage's delay-line registers, whose gated clock arrives 154 ps after the
+capture's (883.6 against 729.3 ps): the balance chain of BUFx2 cells before
+the delay line's segment gate and its three buffer levels came out slower
+when routed than the clock stage estimated.
+
+The ECO stage's threshold-voltage swaps (340, SLVT share 11.9%) took this
+to setup -13.9 ps on 2 endpoints (the decoder's ``commit_ok`` and
+``commit_taken`` from ``cfg_data``) and hold -27.4 ps at SS, -15.4 ps at TT
+and -9.8 ps at FF, one endpoint each (the decoder's ``clear_ok``). Its
+insertion step first stopped on a Tcl domain error on an arrival that no
+path reaches (mended by commit 12072d8); run again, it made the same 340
+swaps, 3 driver clones and 13 delay cells, after which the flow's timing
+read setup -13.7 ps and hold -3.9 ps at SS, +2.2 ps at TT and +3.7 ps at
+FF. Its incremental detailed route then stopped in its first pass with
+DRT-1231 (no access point at the scan enable pin of
+``g_ring[0].u_ring/pack_low[111]``), after 78 min of the stage. Two of the
+clones sat on scan_en buffer nets whose far pins read 322.8 and 332.7 ps
+of slew; whether the stop came from them was not traced. Commit 4fa1ab0
+gives each new cell a free site on either side and, after a DRT-1231 stop,
+destroys the wires of every net on the named pin's cell and routes again,
+at most four times.
+
+place-14, cts-10 and route-9: commit d70221e's RTL
+--------------------------------------------------
+
+``make NUM_CORES=11 final-ofe_top`` on eco-4's views, scripts of commit
+895c987. The plan keeps the die at 735.0 x 409.0 um with the taller
+partitions. Placement (58 min on 11 threads) read setup -24.4 ps (TNS
+-69.8 ps) and hold -17.9 ps at SS with ideal clocks and a global route
+without overflow (M2 at 12.5% of its capacity). The same make run, resumed
+with 13 threads, built the clock tree (cts-10, 43 min), balanced to
+814.9 ps at FFT stage 10's multiplier registers, and after hold repair with
+about 9,900 buffers read setup -25.8 ps (TNS -142.4 ps) and hold -21.5 ps
+with placement parasitics. It routed (route-9) without global-route
+overflow and in detail clean after six passes (41,617 router markers after
+the first, 0 after the sixth) in 2 h 47 min, 33.1 GB at peak.
+
+Extracted in the ECO stage, route-9 read setup -92.4 ps at SS on 39
+endpoints and hold -25.4 ps at SS, -36.2 ps at TT and -66.8 ps at FF (1,148
+endpoints). The stage's 853 threshold-voltage swaps (SLVT share 10.7%) left
+setup -41.1 ps on 4 endpoints and hold -30.0 ps at FF on 24 (the FFT
+input's ``pair_bus`` registers among them), +0.9 ps at SS and +5.0 ps at
+TT. Three of the setup endpoints are the decoder's ``commit_taken``,
+``commit_ok`` and ``clear_ok``, reached from ``cfg_data``.
+
+The decoder's port paths, read on the swapped database at SS in the
+functional mode:
+
+- ``commit_taken`` -38.0 ps, ``commit_ok`` -21.2 ps, ``clear_ok``
+  -18.1 ps; ``layout_ok`` +9.15 ps of setup and -5.26 ps of hold. The
+  worst path, ``cfg_data[2]`` through its input buffer, OR3x2, OR5x1,
+  OR4x1, NOR2x1, AND2x2, AND4x2 and AND2x2 to D, has about 246 ps of logic
+  after the port's 410 ps input delay.
+- The decoder's leaf is clocked at 646.6 ps early and about 746 ps late;
+  the port budget's reference register
+  (``u_fft/g_stage[4].u_stage/sample_out[8]`` in that session) at
+  663.2 ps early and 774.9 ps late. The capture of a port path takes the
+  early arrival, the budget the reference's late one: of the 128 ps
+  between them, about 23 ps is the decoder's earlier nominal arrival and
+  the rest the 5% derate on both branches.
+- Shift-mode hold at SS: ``layout_ok`` -17.1 ps, ``commit_ok`` +5.6 ps,
+  ``clear_ok`` +11.7 ps, ``numerology_ok`` +16.6 ps, ``commit_taken``
+  +25.7 ps (about 12 ps under functional hold). The worst setup and worst
+  shift-mode hold of each endpoint sum to -12.3 ps (``commit_taken``),
+  -15.6 ps (``commit_ok``), -6.4 ps (``clear_ok``) and -8.0 ps
+  (``layout_ok``), so no move of the decoder's clock meets both.
+
+The cones are deep because the mapper's delay target is the decoder
+module's deepest path (its drop counters), and it does not see the port's
+input delay: it traded the six decode cones' depth for area. Commit
+a18d79f maps those cones again alone after synthesis
+(``flow/scripts/remap_cone.tcl``, proven equal to the old module before the
+netlist is rewritten). On the top's synthesized netlist, at SS without
+wires, the cones' depth from ``cfg_data`` falls from 218.5 to 117.7 ps
+(``commit_taken``), 199.9 to 113.4 ps (``commit_ok``), 196.9 to 126.0 ps
+(``clear_ok``) and 163.5 to 109.6 ps (``layout_ok``); ``numerology_ok``
+rises from 100.7 to 123.6 ps, and the shortest paths are unchanged.
+
+route-9's insertion step (4 driver clones, no input buffer moved, 4 cells
+sized on the decoder's setup paths, then delay cells at about 2 min each)
+was still running when its machine was replaced; nothing of route-9's
+build was kept.
+
+place-15: the rebuild on a new machine
+--------------------------------------
+
+The machine's build folder was empty at the start of this run. ``make
+NUM_CORES=12 views-ofe_antenna`` rebuilt the partition from synthesis with
+the scripts of commit f33e2d7; its ECO stage placed the same single hold
+buffer as eco-4 (``eco_hold_03480`` at 19.17, 4.32 um), so the partition is
+eco-4 again. ``make NUM_CORES=12 final-ofe_top`` at commit a18d79f then
+started the top from synthesis on those views, with the decoder's cones
+mapped again (place-15).
+
+Synthesis counts 1.1104e+05 cells outside the partitions, buffers and ties
+aside (``signoff run --only size``), as place-14 did. The plan is
+unchanged. Placement took 48 min on 12 threads (``make report-ofe_top``,
+ideal clocks, slow corner, 5% OCV):
+
+.. list-table:: place-15 against place-14
+   :header-rows: 1
+
+   * - Figure
+     - place-14
+     - place-15
+   * - setup WNS
+     - -24.4 ps
+     - -65.9 ps
+   * - setup TNS
+     - -69.8 ps
+     - -834.1 ps
+   * - hold WNS
+     - -17.9 ps
+     - -18.1 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - M2 usage
+     - 12.48%
+     - 12.39%
+   * - wire length
+     - 1,394,991 um
+     - 1,390,836 um
+
+The worst paths are single ones: ``u_antenna7/ring_first`` to
+``g_ring[7].u_ring/drop`` through an AND3x1 driving 215 ps of slew
+(-65.9 ps), and the synchronous reset from ``u_reset_ctrl/core_rst_n_top``
+to the decoder's ``aligned_enabled[2]`` and ``[1]`` (-49.6 and -44.5 ps);
+the next endpoints read -23.6 ps and better. The clock stage's timing repair
+works on such paths.
+
+The clock stage (cts-11, 35 min) balanced the tree to 831.1 ps at the FFT
+input's ``pair_bus`` registers (cts-10: 814.9 ps), the partitions adding
+231.0 ps inside and delayed by 236 to 428 ps to meet it. Its setup repair
+ended with ``u_cfg_decoder/clear_ok`` the worst endpoint, within the 20 ps
+margin; after hold repair (43,167, 7,389 and 76 endpoints under the hold
+margin at the starts of its three passes) it read setup -36.7 ps (TNS
+-142.9 ps) and hold +10.7 ps with placement parasitics (cts-10: -25.8 ps,
+-142.4 ps and -21.5 ps). A probe of ``4_cts.odb`` in a session of its own,
+which read the functional SDC with the tree marked built but without the
+clock stage's partition latencies, read much worse setup on the feed
+registers to the partitions; it does not time the partitions as the flow
+does, and its figures are not used. The global route (route-10) has no
+overflow (M2 at 16.63% of its capacity, 1,654,006 um); the detailed route
+on 12 threads was running when this record was written.
