@@ -170,5 +170,49 @@ which read the functional SDC with the tree marked built but without the
 clock stage's partition latencies, read much worse setup on the feed
 registers to the partitions; it does not time the partitions as the flow
 does, and its figures are not used. The global route (route-10) has no
-overflow (M2 at 16.63% of its capacity, 1,654,006 um); the detailed route
-on 12 threads was running when this record was written.
+overflow (M2 at 16.63% of its capacity, 1,654,006 um). The detailed route
+on 12 threads was clean after five passes (41,414, 5,228, 3,804, 114 and 0
+router markers) in 1 h 38 min, 32.1 GB at peak (route-9: six passes in
+2 h 47 min).
+
+.. list-table:: route-10 in the ECO stage (flow's extraction, 5% OCV)
+   :header-rows: 1
+
+   * - Step
+     - setup SS
+     - hold SS
+     - hold TT
+     - hold FF
+   * - routed
+     - -104.9 ps (39)
+     - -31.1 ps (8)
+     - -27.9 ps (9)
+     - -59.9 ps (94)
+   * - after 117 clock chain swaps
+     - -104.9 ps (30)
+     - -16.8 ps (6)
+     - -28.7 ps (5)
+     - -60.8 ps (58)
+   * - after 77 setup swaps
+     - -34.7 ps (3)
+     - -16.8 ps
+     - -28.7 ps
+     - -60.8 ps
+   * - after 12 launch clock swaps
+     - +5.2 ps (0)
+     - -16.8 ps
+     - -28.7 ps
+     - -60.8 ps (52)
+   * - after 148 hold and 15 hold capture swaps, 7 slew swaps
+     - +5.2 ps (0)
+     - -1.3 ps (2)
+     - -0.2 ps (1)
+     - -41.6 ps (23)
+
+Counts of endpoints under 0 ps are in brackets. The swaps total 376 (SLVT
+share 10.8%). Setup at SS is met after the swaps, where route-9 had the
+decoder's port paths 41.1 ps short. The shift-mode list holds 219 endpoint
+corners under 5 ps. The insertion step made 4 driver clones, moved no input
+buffer and sized no cell, and read hold -2.4 ps at SS, -0.8 ps at TT and
+-41.6 ps at FF before its delay cells; it was placing them when this record
+was written.

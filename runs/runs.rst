@@ -613,7 +613,7 @@ typical-only views, so every top-level figure is an estimate.
    * - route-9
      - d70221e's RTL, scripts of 895c987, ECO insertion of 4fa1ab0
      - ofe_top
-     - the route stage of the same make run: global route without overflow (209,700 nets, 1,659,606 um, M2 at 16.8% of its capacity), detailed route clean after six passes (41,617, 5,473, 3,564, 101, 1, 0 router markers) in 2 h 47 min on 13 threads, 33.1 GB at peak (route-8: ten passes in 3 h 43 min on 12); extracted in the ECO stage: setup -92.4 ps at SS on 39 endpoints, hold -25.4 ps at SS, -36.2 ps at TT and -66.8 ps at FF on 1,148 endpoints; the ECO stage's 853 swaps (SLVT share 10.7%) left setup -41.1 ps on 4 endpoints (u_cfg_decoder/commit_taken, commit_ok and clear_ok from cfg_data, clocked at 646.6 ps against the port budget's reference register, u_fft/g_stage[10].g_twiddle.u_coefficient/position[0], at 775.0 ps, and one ring clock gate enable at -0.2 ps) and hold -30.0 ps at FF on 24 endpoints (u_fft_input/pair_bus registers among them), +0.9 ps at SS and +5.0 ps at TT; its insertion step (4 driver clones, no input buffer moved, delay cells) was running when this table was written; picture runs/ofe_top_routed.png of the routed database before the ECO stage
+     - the route stage of the same make run: global route without overflow (209,700 nets, 1,659,606 um, M2 at 16.8% of its capacity), detailed route clean after six passes (41,617, 5,473, 3,564, 101, 1, 0 router markers) in 2 h 47 min on 13 threads, 33.1 GB at peak (route-8: ten passes in 3 h 43 min on 12); extracted in the ECO stage: setup -92.4 ps at SS on 39 endpoints, hold -25.4 ps at SS, -36.2 ps at TT and -66.8 ps at FF on 1,148 endpoints; the ECO stage's 853 swaps (SLVT share 10.7%) left setup -41.1 ps on 4 endpoints (u_cfg_decoder/commit_taken, commit_ok and clear_ok from cfg_data, clocked at 646.6 ps against the port budget's reference register, u_fft/g_stage[10].g_twiddle.u_coefficient/position[0], at 775.0 ps, and one ring clock gate enable at -0.2 ps) and hold -30.0 ps at FF on 24 endpoints (u_fft_input/pair_bus registers among them), +0.9 ps at SS and +5.0 ps at TT; its insertion step (4 driver clones, no input buffer moved, delay cells) was running when this table was written; picture of route-9 replaced by route-10's
      - -92.4 (flow's extraction, 39 endpoints); -41.1 after the swaps
      - not read
      - -66.8 (FF, flow's extraction); -30.0 after the swaps
@@ -643,12 +643,12 @@ typical-only views, so every top-level figure is an estimate.
    * - route-10
      - d70221e's RTL, scripts of a18d79f
      - ofe_top
-     - the route stage of the same make run: global route without overflow (M2 at 16.63% of its capacity, 1,654,006 um, 8 min); detailed route on 12 threads running when this table was written
+     - the route stage of the same make run: global route without overflow (M2 at 16.63% of its capacity, 1,654,006 um, 8 min), detailed route clean after five passes (41,414, 5,228, 3,804, 114, 0 router markers) in 1 h 38 min on 12 threads, 32.1 GB at peak; extracted in the ECO stage: setup -104.9 ps at SS on 39 endpoints, hold -31.1 ps at SS, -27.9 ps at TT and -59.9 ps at FF (94 endpoints); the ECO stage's 376 swaps (117 clock chain, 77 setup, 12 launch clock, 148 hold, 15 hold capture, 7 slew; SLVT share 10.8%) left setup +5.2 ps at SS with no endpoint under 0 and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF (23 endpoints); its insertion step (4 driver clones, then delay cells) was running when this table was written; picture runs/ofe_top_routed.png of the routed database before the ECO stage
+     - -104.9 (flow's extraction, 39 endpoints); +5.2 after the swaps
      - not read
-     - not read
-     - not read
+     - -59.9 (FF, flow's extraction); -41.6 after the swaps
      - 0 (global route)
-     - running
+     - 0 router violations
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

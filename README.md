@@ -16,7 +16,7 @@ placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-15, on the
 current RTL), and after detailed routing in
-[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-9, the
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-10, the
 current RTL before its ECO stage, drawn by the script of `make
 image-routed-ofe_top` from the routed database).
 
@@ -65,7 +65,7 @@ written by `make views-ofe_antenna`.
 is in a finished, signed-off top, and the faults stay open at the top.
 The top is being laid out again from synthesis on eco-4's views (run
 place-15, `make NUM_CORES=12 final-ofe_top` at commit a18d79f in this
-machine's build); its placement read setup -65.9 ps (TNS -0.83 ns) and hold -18.1 ps at SS with ideal clocks and a global route without overflow, its clock stage (cts-11, 35 min) balanced the tree to 831.1 ps at the FFT input's `pair_bus` registers and ended at setup -36.7 ps (TNS -142.9 ps) and hold +10.7 ps with placement parasitics, its global route has no overflow, and its detailed route (route-10) was running when this README was written. The final stage, the GDS, the top's
+machine's build); its placement read setup -65.9 ps (TNS -0.83 ns) and hold -18.1 ps at SS with ideal clocks and a global route without overflow, its clock stage (cts-11, 35 min) balanced the tree to 831.1 ps at the FFT input's `pair_bus` registers and ended at setup -36.7 ps (TNS -142.9 ps) and hold +10.7 ps with placement parasitics, its route (route-10) has no global-route overflow and was clean in detail after five passes (41,414 router markers after the first, 0 after the fifth) in 1 h 38 min on 12 threads. Extracted in the ECO stage, route-10 read setup -104.9 ps at SS on 39 endpoints and hold -31.1 ps at SS, -27.9 ps at TT and -59.9 ps at FF; the stage's 376 threshold-voltage swaps (SLVT share 10.8%) left setup +5.2 ps at SS, with no endpoint under 0, and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF on 23 endpoints. Its insertion step (4 driver clones, then delay cells for hold in both modes and their incremental route) was running when this README was written. The final stage, the GDS, the top's
 sign-off, flat timing of both levels, `make views-ofe_top` and `make
 handoff` have not run on it. The layout before it, route-9 (place-14,
 cts-10, route-9, scripts of commit 895c987), was routed clean, and its ECO
@@ -129,7 +129,7 @@ and is an estimate.
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: global route without overflow, detailed route running; route-9 (build lost): routed clean, setup -92.4 ps and hold -66.8 ps at FF after extraction, setup -41.1 ps (the decoder's port paths) and hold -30.0 ps at FF after the ECO stage's swaps | route-10, route-9 | open |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); insertion step running at this README's commit; route-9 (build lost): setup -41.1 ps and hold -30.0 ps at FF after its swaps | route-10, route-9 | open |
 | Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: no final layout; final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
@@ -168,7 +168,7 @@ the project's own checks of the partition, of the RTL (four-state reset
 simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
-its layout is not finished (place-15 was in its detailed route, route-10,
+its layout is not finished (place-15 was in its ECO stage's insertion step
 when this README was written), so it has no GDS, no sign-off run, no flat timing of
 both levels and no hand-off views, and the four alignment faults stay open
 at the top until it does; the top's LEF, its Liberty per corner and both
