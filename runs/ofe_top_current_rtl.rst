@@ -1,11 +1,12 @@
-The top on the alignment mends' RTL (route-8, route-9, place-15)
-================================================================
+The top on the alignment mends' RTL (route-8 to route-10, final-10)
+===================================================================
 
 The alignment mends of commits 1125ba1, f624756 and d70221e change the
 top's symbol controller and configuration decoder and, with d70221e, add
 the partition's ``align_full`` output. This record keeps the top layouts
-made on that RTL. None of them has reached a final layout yet; the last
-finished top layout is final-9 (commit 39992fa, RTL frozen at e7e9a2a,
+made on that RTL. One of them, final-10, reached a final layout, whose
+sign-off run in part failed on timing, and its build was lost; the last
+top layout with a whole sign-off run is final-9 (commit 39992fa, RTL frozen at e7e9a2a,
 runs/ofe_top_eco.rst). Timing at the top rests on the fake SRAMs'
 typical-only views and is an estimate.
 
@@ -214,5 +215,42 @@ share 10.8%). Setup at SS is met after the swaps, where route-9 had the
 decoder's port paths 41.1 ps short. The shift-mode list holds 219 endpoint
 corners under 5 ps. The insertion step made 4 driver clones, moved no input
 buffer and sized no cell, and read hold -2.4 ps at SS, -0.8 ps at TT and
--41.6 ps at FF before its delay cells; it was placing them when this record
-was written.
+-41.6 ps at FF before its delay cells.
+
+final-10: route-10 finished, sign-off in part
+---------------------------------------------
+
+The insertion step went on to 83 delay cells for hold and 14 at 11 groups
+of scan enable pins; its incremental detailed route stopped once with
+DRT-1231, routed again and ended with 0 router markers. Its own timing,
+with the extracted parasitics of route-10 and the new nets' estimates,
+read setup +5.2 ps at SS and hold +5.7 ps at SS, +7.7 ps at TT and
++3.0 ps at FF. The final stage wrote the GDS (final-10), and ``make
+views-ofe_top`` and ``make handoff`` wrote the top's LEF, its Liberty per
+corner and both levels' hand-off SDC on it.
+
+``signoff run signoff/ofe_top.toml --only slack,clocks,electrical -j 8`` on
+final-10: electrical PASS (13 of 13), clocks PASS (10 of 10), slack FAIL
+(31 of 36 passed):
+
+- setup -57.1 ps at SS in the functional mode on 19 endpoints, every one
+  from ``g_ring[2].u_ring/serial_bank[0]`` to the ring's ``read_iq``
+  registers;
+- hold -15.9 ps at SS, functional and shift mode, from
+  ``g_ring[3].u_ring/write_last`` to the scan input of ``_4781_``;
+- hold -12.8 ps at FF from ``g_ring[5]``'s ``slot_tag[5].tag[0]`` to
+  ``u_fft_input/pair_bus[132]`` (2 endpoints).
+
+The setup paths' launch clock passes the balance chain ``clkbal_3008`` to
+``clkbal_3017`` and ``clkbal_4947`` (BUFx2 RVT) and then
+``clkbuf_leaf_37_core_clock_clone``, the BUFx24 clone that the insertion
+step made for one far pin of ``clknet_leaf_37_core_clock`` (72.1 ps of
+slew). The clone sat at that far pin, so its input wire, which the step's
+session had no parasitics for, put 20.6 fF on ``clkbal_4947``: 169.5 ps of
+slew and 80 ps of delay there, and 80.7 ps in the clone, about 100 ps more
+launch latency than the step read. Whether the two hold misses come from
+the same clone was not traced. The step now takes a clone from its driver
+towards the far pins only as far as the input net's own wire is long, so
+that the input net's wire at most doubles (``flow/scripts/top_eco_insert.tcl``).
+The rest of the top's sign-off, flat timing and the project's checks did
+not run on final-10, and its build was lost with its machine.

@@ -155,9 +155,10 @@ report_hold "after the swaps"
 
 # Slew: clone the driver of each net whose far pins break the limit (clock
 # pins 60 ps, other pins 320 ps, each with a tenth to spare), and move the
-# far pins to the clone, placed at their centre. The clone has the driver's
-# cell and input, and the long wire now ends on its one input, so the far
-# pins arrive later by about the clone's delay.
+# far pins to the clone, placed on the way from the driver to their centre
+# (below says how far). The clone has the driver's cell and input, and
+# drives the far pins alone, so they arrive later by about the clone's
+# delay.
 #
 # Until it is routed, the clone's input has no wire in the extracted
 # parasitics and would switch at the driver's input. Its cell delay is
@@ -214,6 +215,28 @@ dict for {net_name entry} $nets {
   }
   set x [expr { $x / [llength $far] / 1000.0 }]
   set y [expr { $y / [llength $far] / 1000.0 }]
+  # The clone's input wire loads the driver before it, which was sized for
+  # the input net as it is, and which no parasitics of this session show
+  # until sign-off. On route-10 a clone of the leaf buffer clkbuf_leaf_37
+  # (BUFx24) sat at its one far pin, its input wire put 20.6 fF on the
+  # BUFx2 balance buffer before it, which then switched with 169.5 ps of
+  # slew, and the 19 endpoints that the leaf clocks missed setup at SS by
+  # up to 57.1 ps in sign-off, where this step had read +5.2 ps. So the
+  # clone goes from its driver towards the far pins' centre only as far as
+  # the input net's own wire is long (0.2 fF/um, as for estimate_load): the
+  # input wire at most doubles, and the rest of the way is the clone's own
+  # output wire, which it drives for the far pins alone.
+  lassign [[sta::sta_to_db_inst $driver_cell] getLocation] dx dy
+  set dx [expr { $dx / 1000.0 }]
+  set dy [expr { $dy / 1000.0 }]
+  set input_net [get_nets -of_objects $inputs]
+  set reach [expr { [wire_load $input_net] / 0.2 }]
+  set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+  if { $distance > $reach } {
+    set part [expr { $reach / $distance }]
+    set x [expr { $dx + ($x - $dx) * $part }]
+    set y [expr { $dy + ($y - $dy) * $part }]
+  }
   # The old wire's delay from the driver's output to the far pins, and the
   # worst setup and hold slack at the far pins and around their registers
   # Only arrivals that a path reaches count: an edge that no path reaches
@@ -231,7 +254,6 @@ dict for {net_name entry} $nets {
   }
   set wire_delay [expr { $timed > 0 ? $wire_delay / $timed : 0.0 }]
   set before_setup [worst_slack_all max]
-  set input_net [get_nets -of_objects $inputs]
   set name [string map {/ _ [ _ ] _ . _ $ _} [get_full_name $driver_cell]]_clone
   set new_net ${name}_net
   make_instance $name $master
@@ -264,8 +286,8 @@ dict for {net_name entry} $nets {
   set after_setup [worst_slack_all max]
   puts [format "ECO insert: clone %s: old wire %.1f ps, clone %.1f ps, scale %.2f, worst setup %.1f -> %.1f ps" \
           $name $wire_delay $clone_delay $scale $before_setup $after_setup]
-  puts $::insert_log [format "%s %s %.2f,%.2f slew %.1f ps at %d far pins of %s" \
-    $name $master $x $y $high [llength $far] $net_name]
+  puts $::insert_log [format "%s %s %.2f,%.2f slew %.1f ps at %d far pins of %s, %.1f of %.1f um from its driver" \
+    $name $master $x $y $high [llength $far] $net_name [expr { min($distance, $reach) }] $distance]
   incr clone_count
 }
 puts "ECO insert: $clone_count driver clones"
