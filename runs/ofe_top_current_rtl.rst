@@ -254,3 +254,28 @@ towards the far pins only as far as the input net's own wire is long, so
 that the input net's wire at most doubles (``flow/scripts/top_eco_insert.tcl``).
 The rest of the top's sign-off, flat timing and the project's checks did
 not run on final-10, and its build was lost with its machine.
+
+final-11: the rebuild on a new machine
+--------------------------------------
+
+The machine's build folder was empty again. ``make NUM_CORES=12
+views-ofe_antenna`` at commit 476e74c rebuilt the partition in 44 min with
+the same single ECO hold buffer as eco-4, and ``make NUM_CORES=3
+signoff-ofe_antenna`` read SIGNOFF PASS with 27 checks, setup +15.4 ps and
+hold +6.3 ps (31 min). Its mutant check caught 26 of 30 mutants and 18 of
+20 in control, against 85% and 70%; the survivors are listed in
+tb/pending.
+
+``make NUM_CORES=12 final-ofe_top`` then laid the top out from synthesis.
+Every stage up to the route repeats the runs before it figure for figure:
+placement (``make report-ofe_top``) setup -65.9 ps, TNS -834.1 ps and hold
+-18.1 ps as place-15; the clock stage balanced to 831.1 ps and ended at
+setup -36.7 ps (TNS -142.9 ps) and hold +10.7 ps as cts-11; the detailed
+route read 41,414, 5,228, 3,804, 114 and 0 router markers as route-10, in
+1 h 38 min. The ECO stage's extraction and swaps read as on route-10 (376
+swaps; setup -104.9 to +5.2 ps at SS, hold -59.9 to -41.6 ps at FF). Its
+insertion step made 4 driver clones, on ``clknet_leaf_37_core_clock``,
+ring 7's sample clock, a scan enable buffer's net and the FFT input's tag
+clock, placed by the rule of commit 476e74c (where each clone came to lie
+is in the step's report, which was not yet written), and was adding delay
+cells for hold when this record was written.

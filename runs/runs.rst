@@ -643,12 +643,32 @@ typical-only views, so every top-level figure is an estimate.
    * - route-10
      - d70221e's RTL, scripts of a18d79f
      - ofe_top
-     - the route stage of the same make run: global route without overflow (M2 at 16.63% of its capacity, 1,654,006 um, 8 min), detailed route clean after five passes (41,414, 5,228, 3,804, 114, 0 router markers) in 1 h 38 min on 12 threads, 32.1 GB at peak; extracted in the ECO stage: setup -104.9 ps at SS on 39 endpoints, hold -31.1 ps at SS, -27.9 ps at TT and -59.9 ps at FF (94 endpoints); the ECO stage's 376 swaps (117 clock chain, 77 setup, 12 launch clock, 148 hold, 15 hold capture, 7 slew; SLVT share 10.8%) left setup +5.2 ps at SS with no endpoint under 0 and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF (23 endpoints); its insertion step (4 driver clones, then delay cells) was running when this table was written; picture runs/ofe_top_routed.png of the routed database before the ECO stage
+     - the route stage of the same make run: global route without overflow (M2 at 16.63% of its capacity, 1,654,006 um, 8 min), detailed route clean after five passes (41,414, 5,228, 3,804, 114, 0 router markers) in 1 h 38 min on 12 threads, 32.1 GB at peak; extracted in the ECO stage: setup -104.9 ps at SS on 39 endpoints, hold -31.1 ps at SS, -27.9 ps at TT and -59.9 ps at FF (94 endpoints); the ECO stage's 376 swaps (117 clock chain, 77 setup, 12 launch clock, 148 hold, 15 hold capture, 7 slew; SLVT share 10.8%) left setup +5.2 ps at SS with no endpoint under 0 and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF (23 endpoints); its insertion step went on as final-10; picture runs/ofe_top_routed.png of the routed database before the ECO stage
      - -104.9 (flow's extraction, 39 endpoints); +5.2 after the swaps
      - not read
      - -59.9 (FF, flow's extraction); -41.6 after the swaps
      - 0 (global route)
      - 0 router violations
+     - not recorded
+   * - final-10
+     - d70221e's RTL, scripts of a18d79f, ECO insertion of bda3f6a
+     - ofe_top
+     - route-10's ECO stage in the same make run: 4 driver clones (clkbuf_leaf_37_core_clock's at its one far pin), 83 delay cells for hold and 14 at 11 groups of scan enable pins, incremental route clean after one DRT-1231 retry; the step's own timing setup +5.2 ps at SS, hold +5.7 / +7.7 / +3.0 ps at SS / TT / FF; fill, GDS, make views-ofe_top and make handoff; signoff run --only slack,clocks,electrical -j 8: electrical and clocks PASS, slack FAIL (31 of 36): setup -57.1 ps at SS on 19 endpoints of ring 2 (launch through the clone, whose input wire put 20.6 fF on a BUFx2 balance buffer), hold -15.9 ps at SS and -12.8 ps at FF; the rest of sign-off not run; build lost with its machine (runs/ofe_top_current_rtl.rst)
+     - -57.1 (sign-off)
+     - not read
+     - sign-off: -15.9 at SS, -12.8 at FF
+     - 0
+     - 0 router violations; sign-off drc not run
+     - not recorded
+   * - final-11
+     - d70221e's RTL, scripts of 476e74c
+     - ofe_top
+     - make NUM_CORES=12 views-ofe_antenna (44 min; eco-4 again, make NUM_CORES=3 signoff-ofe_antenna: SIGNOFF PASS, 27 checks) and make NUM_CORES=12 final-ofe_top on a new machine's empty build: synthesis, placement, clock stage and route repeat place-15, cts-11 and route-10 figure for figure (placement -65.9 ps, TNS -834.1 ps, hold -18.1 ps; tree at 831.1 ps, -36.7 / +10.7 ps; route 41,414, 5,228, 3,804, 114, 0 router markers in 1 h 38 min); ECO stage: the same 376 swaps (setup +5.2 ps at SS, hold -41.6 ps at FF), 4 driver clones placed by 476e74c's rule; delay cells for hold being added when this table was written
+     - +5.2 (ECO stage, after the swaps)
+     - not read
+     - -41.6 (FF, ECO stage, after the swaps)
+     - 0 (global route)
+     - 0 router violations (route stage)
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

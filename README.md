@@ -55,29 +55,55 @@ commit 06defb9).
 (runs/ofe_antenna_eco_4.rst): SIGNOFF PASS with 26 checks, setup +15.4 ps
 and hold +6.3 ps (`signoff run signoff/ofe_antenna.toml -j 4 --record`),
 and `make checks-ofe_antenna` passes. This machine's build rebuilt it from
-synthesis (`make NUM_CORES=12 views-ofe_antenna`, scripts of commit
-f33e2d7), and its ECO stage placed the same single hold buffer as eco-4
-(`eco_hold_03480` at 19.17, 4.32 um). Its sign-off run there (`make NUM_CORES=3 signoff-ofe_antenna`) read SIGNOFF PASS with 27 checks, setup +15.4 ps and hold +6.3 ps. Its views
+synthesis at commit 476e74c (`make NUM_CORES=12 views-ofe_antenna`, 44 min),
+and its ECO stage placed the same single hold buffer as eco-4
+(`eco_hold_03480` at 19.17, 4.32 um). Its sign-off run there (`make
+NUM_CORES=3 signoff-ofe_antenna`, 31 min) read SIGNOFF PASS with 27
+checks, setup +15.4 ps and hold +6.3 ps; the mutant check's survivors
+there are listed in tb/pending. Its views
 (`ofe_antenna.lef`, `ofe_antenna_slow.lib`, `_fast.lib`, `_typ.lib`) are
 written by `make views-ofe_antenna`.
 
-**Top.** No top layout of this RTL is finished, so none of the four mends
-is in a finished, signed-off top, and the faults stay open at the top.
-The top is being laid out again from synthesis on eco-4's views (run
-place-15, `make NUM_CORES=12 final-ofe_top` at commit a18d79f in this
-machine's build); its placement read setup -65.9 ps (TNS -0.83 ns) and hold -18.1 ps at SS with ideal clocks and a global route without overflow, its clock stage (cts-11, 35 min) balanced the tree to 831.1 ps at the FFT input's `pair_bus` registers and ended at setup -36.7 ps (TNS -142.9 ps) and hold +10.7 ps with placement parasitics, its route (route-10) has no global-route overflow and was clean in detail after five passes (41,414 router markers after the first, 0 after the fifth) in 1 h 38 min on 12 threads. Extracted in the ECO stage, route-10 read setup -104.9 ps at SS on 39 endpoints and hold -31.1 ps at SS, -27.9 ps at TT and -59.9 ps at FF; the stage's 376 threshold-voltage swaps (SLVT share 10.8%) left setup +5.2 ps at SS, with no endpoint under 0, and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF on 23 endpoints. Its insertion step (4 driver clones, then delay cells for hold in both modes and their incremental route) was running when this README was written. The final stage, the GDS, the top's
-sign-off, flat timing of both levels, `make views-ofe_top` and `make
-handoff` have not run on it. The layout before it, route-9 (place-14,
-cts-10, route-9, scripts of commit 895c987), was routed clean, and its ECO
-stage's swaps left setup -41.1 ps at the configuration decoder's port
-paths and hold -30.0 ps at FF; its build was lost with its machine before
-the ECO stage ended (runs/ofe_top_current_rtl.rst). Since commit a18d79f,
-top synthesis maps the decoder's six decode cones from `cfg_data` again
-alone (`flow/scripts/remap_cone.tcl`, proven equal before the netlist is
-rewritten), which takes their depth at SS from up to 218.5 ps to at most
-126.0 ps.
+**Top.** No top layout of this RTL is signed off, so none of the four
+mends is in a signed-off top, and the faults stay open at the top.
 
-The last finished top layout is final-9 (commit 39992fa, RTL frozen at
+The last top layout of this RTL that reached GDS is final-10 (place-15,
+cts-11 and route-10 at commit a18d79f, ECO insertion of commit bda3f6a).
+Its sign-off run in part (`signoff run signoff/ofe_top.toml --only
+slack,clocks,electrical`) passed clocks and electrical and failed slack:
+setup -57.1 ps at SS on 19 endpoints of ring 2, whose launch clock ran
+through a leaf buffer's clone that the ECO stage had put at its one far
+pin, so that the clone's input wire loaded the BUFx2 balance buffer before
+it with 20.6 fF; hold -15.9 ps at SS and -12.8 ps at FF. The rest of its
+sign-off did not run, and its build was lost with its machine
+(runs/ofe_top_current_rtl.rst). Since commit 476e74c the ECO stage takes
+a clone from its driver towards the far pins only as far as the input
+net's own wire is long.
+
+This machine's build laid the top out again from synthesis at commit
+476e74c (`make NUM_CORES=12 final-ofe_top`, on eco-4's views rebuilt
+here). Placement, clock stage and route repeat place-15, cts-11 and
+route-10 figure for figure: placement setup -65.9 ps (TNS -0.83 ns) and
+hold -18.1 ps at SS with ideal clocks; the tree balanced to 831.1 ps with
+setup -36.7 ps and hold +10.7 ps after the clock stage; the route without
+global-route overflow and clean in detail after five passes (41,414,
+5,228, 3,804, 114 and 0 router markers) in 1 h 38 min on 12 threads.
+The ECO stage (run final-11) read route-10's setup -104.9 ps at SS and
+hold -59.9 ps at FF again, and its 376 threshold-voltage swaps left setup
++5.2 ps at SS and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF on
+23 endpoints, as on route-10. Its insertion step made 4 driver clones,
+`clkbuf_leaf_37_core_clock`'s among them, now placed by the rule of
+476e74c, and was adding delay cells for hold when this README was
+written. The final stage, the GDS, the top's
+sign-off, flat timing of both levels, `make views-ofe_top` and `make
+handoff` have not run on final-11.
+
+Top synthesis maps the configuration decoder's six decode cones from
+`cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
+the netlist is rewritten), which takes their depth at SS from up to
+218.5 ps to at most 126.0 ps.
+
+The last top layout with a whole sign-off run is final-9 (commit 39992fa, RTL frozen at
 e7e9a2a, before all four mends; runs/ofe_top_eco.rst). Its whole sign-off
 run at commit b7664d2 read SIGNOFF OPEN with 28 checks passed and size the
 one open item (110,410 cells against 57,000): setup +2.8 ps at SS, hold
@@ -92,7 +118,8 @@ SS on 20 endpoints) and on the core_clk tree (runs/ofe_top_flat_9.rst).
 this RTL. The top's LEF (`ofe_top.lef`), its Liberty per corner
 (`ofe_top_slow.lib`, `_fast.lib`, `_typ.lib`) and the hand-off SDC of both
 levels in both modes (`<level>.func.sdc`, `<level>.shift.sdc`, `make
-handoff`) have not been written for any layout of this RTL: they are open.
+handoff`) were written on final-10, whose timing failed sign-off and whose
+build was lost; none exist for a layout of this RTL now: they are open.
 
 Scripts that the current layouts no longer use stay in `flow/retired/`,
 outside the build and CI: `eco_port_swap.tcl`, the partition's port-buffer
@@ -109,10 +136,11 @@ takes six more rows: the floorplan check holds both levels to 735.0 x
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. The partition rows are of eco-4, on the current RTL. Top
-rows name their run: place-15, cts-11, route-10 and route-9 are of the
-current RTL and have no final layout; rows of final-9 are of the RTL frozen
-at e7e9a2a, before the alignment mends, the last top layout that was
-finished and run through sign-off. Top-level timing rests on the fake SRAMs' typical-only views
+rows name their run: place-15, cts-11, route-10, final-10 and final-11
+are of the current RTL (final-10 reached GDS and failed sign-off's slack
+check, final-11 is in its ECO stage); rows of final-9 are of the RTL
+frozen at e7e9a2a, before the alignment mends, the last top layout that
+was run through the whole sign-off. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
 
 | Target | Limit | Measured | Run | State |
@@ -120,7 +148,7 @@ and is an estimate.
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
 | Bench on RTL | every run passes | 21 of 21 items | sign-off function checks at d70221e | met |
 | Bench run time | under 40 s in Verilator | 68 s of runs (bench item 104 s) at d70221e beside the partition's flow on 12 threads; 75 s (bench item 52 s) at 05f68b5 beside place and route; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench runs at d70221e and 05f68b5, sign-off runs on final-9 | open: 68 s in the last run |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30 caught, 19 of 20 in control (1 equivalent); both items pass | sign-off mutant check at d70221e | met, survivors listed in tb/pending |
+| Mutants | 26 of 30, 14 of 20 in control | top: 28 of 30 caught, 19 of 20 in control (1 equivalent); partition (mutants in antenna 0): 26 of 30 and 18 of 20 (limits 85% and 70%); all items pass | sign-off mutant check at d70221e (top), partition sign-off run on eco-4 rebuilt at 476e74c | met, survivors listed in tb/pending |
 | Coverage | 90% of lines and branches | 99.42% of lines, 99.01% of branches | sign-off coverage check at d70221e | met |
 | Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 41 of 41 runs pass, no listed miss; on 06defb9's RTL 6 of the late rejoin and late lanes runs fail (`late_lanes_seed3`, `late_rejoin_wide_beyond`, `late_rejoin_wide_pair`, both depths) | alignment bench at d70221e | met on RTL |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,746 cells at synthesis (19,658 on eco-3, 19,134 before the alignment changes) | eco-4 | met |
@@ -129,8 +157,8 @@ and is an estimate.
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); insertion step running at this README's commit; route-9 (build lost): setup -41.1 ps and hold -30.0 ps at FF after its swaps | route-10, route-9 | open |
-| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: no final layout; final-9: setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10 (rebuilt identically on this machine): routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11's insertion step running at this README's commit | route-10, final-11 | open |
+| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-10, sign-off's slack check failed: setup -57.1 ps at SS (19 endpoints of ring 2, launched through a misplaced leaf clock clone), hold -15.9 ps at SS and -12.8 ps at FF; final-9 (RTL before the mends): setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-10 (signoff run --only slack,clocks,electrical), final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
@@ -145,8 +173,8 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt on this machine (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top: no run on the current RTL; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, top sign-off run at b7664d2 | partition met, top open (no finished layout of the current RTL; size) |
-| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC not written for any layout of the current RTL | none | open |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt on this machine (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-10 in part (slack failed, clocks and electrical passed); final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, top sign-off runs on final-10 (in part) and at b7664d2 | partition met, top open (no signed-off layout of the current RTL; size) |
+| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC written on final-10 (timing failed, build lost), none for a layout of the current RTL now | final-10 | open |
 
 ## Closed and open
 
@@ -163,17 +191,19 @@ flow from synthesis to GDS on the partition's views, with the decoder's
 port cones mapped again after synthesis, a clock stage of its own, and an
 ECO stage on the routed database that swaps threshold voltages, clones
 drivers, moves input buffers, sizes cells and adds delay cells, with an
-incremental route (last finished on final-9, of the RTL before the mends);
+incremental route (run to GDS on final-10 of the current RTL, and through
+the whole sign-off on final-9, of the RTL before the mends);
 the project's own checks of the partition, of the RTL (four-state reset
 simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
-its layout is not finished (place-15 was in its ECO stage's insertion step
-when this README was written), so it has no GDS, no sign-off run, no flat timing of
-both levels and no hand-off views, and the four alignment faults stay open
-at the top until it does; the top's LEF, its Liberty per corner and both
+final-10 failed sign-off's slack check and its build was lost, and
+final-11 was in its ECO stage's insertion step when this README was
+written, so no layout of it has a whole sign-off run, flat timing of both
+levels or hand-off views, and the four alignment faults stay open at the
+top until one does; the top's LEF, its Liberty per corner and both
 levels' functional and shift-mode SDC (`make views-ofe_top`, `make
-handoff`), not written for any layout of the current RTL; the top's cell
+handoff`), for which no layout of the current RTL stands now; the top's cell
 count (1.1104e+05 at synthesis against 57,000), which kept final-9's
 sign-off open and which no mapping or storage change tried reaches
 (runs/ofe_top_size.rst); the core_clk tree's insertion (815 ps flat at SS
