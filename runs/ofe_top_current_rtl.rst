@@ -276,6 +276,15 @@ route read 41,414, 5,228, 3,804, 114 and 0 router markers as route-10, in
 swaps; setup -104.9 to +5.2 ps at SS, hold -59.9 to -41.6 ps at FF). Its
 insertion step made 4 driver clones, on ``clknet_leaf_37_core_clock``,
 ring 7's sample clock, a scan enable buffer's net and the FFT input's tag
-clock, placed by the rule of commit 476e74c (where each clone came to lie
-is in the step's report, which was not yet written), and was adding delay
-cells for hold when this record was written.
+clock, placed by the rule of commit 476e74c: ``clkbuf_leaf_37_core_clock``'s
+0.6 um from its driver (of 93.4 um to its one far pin), ring 7's 11.8 of
+53.0 um, the scan enable buffer's 3.9 of 3.9 um and the tag clock's 63.6
+of 66.0 um. It then sized one buffer on ring 2's ``read_iq[28]`` path
+(BUFx2 to BUFx12f, after the leaf clone's derate) and added 83 delay cells
+for hold and 14 at 11 groups of scan enable pins, the counts of final-10.
+Its own timing read setup +5.2 ps at SS and hold +5.7 ps at SS, +7.7 ps at
+TT and +3.0 ps at FF, as final-10's step did; four of the decoder's
+endpoints and ``u_fft_input/pair_bus[132]`` stayed up to 2.0 ps short of
+the 5 ps margin for want of a pin with 17 ps of setup slack. The step's
+incremental route stopped once with DRT-1231 at a scan enable pin of ring
+1, as on final-10, and was routing again when this record was written.

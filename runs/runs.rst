@@ -663,7 +663,7 @@ typical-only views, so every top-level figure is an estimate.
    * - final-11
      - d70221e's RTL, scripts of 476e74c
      - ofe_top
-     - make NUM_CORES=12 views-ofe_antenna (44 min; eco-4 again, make NUM_CORES=3 signoff-ofe_antenna: SIGNOFF PASS, 27 checks) and make NUM_CORES=12 final-ofe_top on a new machine's empty build: synthesis, placement, clock stage and route repeat place-15, cts-11 and route-10 figure for figure (placement -65.9 ps, TNS -834.1 ps, hold -18.1 ps; tree at 831.1 ps, -36.7 / +10.7 ps; route 41,414, 5,228, 3,804, 114, 0 router markers in 1 h 38 min); ECO stage: the same 376 swaps (setup +5.2 ps at SS, hold -41.6 ps at FF), 4 driver clones placed by 476e74c's rule; delay cells for hold being added when this table was written
+     - make NUM_CORES=12 views-ofe_antenna (44 min; eco-4 again, make NUM_CORES=3 signoff-ofe_antenna: SIGNOFF PASS, 27 checks) and make NUM_CORES=12 final-ofe_top on a new machine's empty build: synthesis, placement, clock stage and route repeat place-15, cts-11 and route-10 figure for figure (placement -65.9 ps, TNS -834.1 ps, hold -18.1 ps; tree at 831.1 ps, -36.7 / +10.7 ps; route 41,414, 5,228, 3,804, 114, 0 router markers in 1 h 38 min); ECO stage: the same 376 swaps (setup +5.2 ps at SS, hold -41.6 ps at FF), 4 driver clones placed by 476e74c's rule (clkbuf_leaf_37_core_clock's beside its driver), 1 cell sized, 83 delay cells for hold and 14 at 11 groups of scan enable pins; the step's own timing setup +5.2 ps at SS, hold +5.7 / +7.7 / +3.0 ps at SS / TT / FF; incremental route running when this table was written
      - +5.2 (ECO stage, after the swaps)
      - not read
      - -41.6 (FF, ECO stage, after the swaps)

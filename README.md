@@ -92,9 +92,13 @@ The ECO stage (run final-11) read route-10's setup -104.9 ps at SS and
 hold -59.9 ps at FF again, and its 376 threshold-voltage swaps left setup
 +5.2 ps at SS and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF on
 23 endpoints, as on route-10. Its insertion step made 4 driver clones,
-`clkbuf_leaf_37_core_clock`'s among them, now placed by the rule of
-476e74c, and was adding delay cells for hold when this README was
-written. The final stage, the GDS, the top's
+`clkbuf_leaf_37_core_clock`'s now beside its driver (0.6 of 93.4 um
+towards its far pin), sized one cell and added 83 delay cells for hold
+and 14 at 11 groups of scan enable pins, the same counts as on final-10;
+its own timing, with the new nets' estimates, read setup +5.2 ps at SS
+and hold +5.7 ps at SS, +7.7 ps at TT and +3.0 ps at FF, as final-10's
+did before sign-off read it. Its incremental detailed route was running
+when this README was written. The final stage, the GDS, the top's
 sign-off, flat timing of both levels, `make views-ofe_top` and `make
 handoff` have not run on final-11.
 
@@ -138,7 +142,7 @@ Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. The partition rows are of eco-4, on the current RTL. Top
 rows name their run: place-15, cts-11, route-10, final-10 and final-11
 are of the current RTL (final-10 reached GDS and failed sign-off's slack
-check, final-11 is in its ECO stage); rows of final-9 are of the RTL
+check, final-11 was in its ECO stage's route at this README's commit); rows of final-9 are of the RTL
 frozen at e7e9a2a, before the alignment mends, the last top layout that
 was run through the whole sign-off. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
@@ -157,7 +161,7 @@ and is an estimate.
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10 (rebuilt identically on this machine): routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11's insertion step running at this README's commit | route-10, final-11 | open |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10 (rebuilt identically on this machine): routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11's insertion step: setup +5.2 ps, hold +5.7 / +7.7 / +3.0 ps in its own session, its route running at this README's commit | route-10, final-11 | open |
 | Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-10, sign-off's slack check failed: setup -57.1 ps at SS (19 endpoints of ring 2, launched through a misplaced leaf clock clone), hold -15.9 ps at SS and -12.8 ps at FF; final-9 (RTL before the mends): setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-10 (signoff run --only slack,clocks,electrical), final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
@@ -198,7 +202,7 @@ simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
 final-10 failed sign-off's slack check and its build was lost, and
-final-11 was in its ECO stage's insertion step when this README was
+final-11 was in its ECO stage's incremental route when this README was
 written, so no layout of it has a whole sign-off run, flat timing of both
 levels or hand-off views, and the four alignment faults stay open at the
 top until one does; the top's LEF, its Liberty per corner and both
