@@ -663,12 +663,12 @@ typical-only views, so every top-level figure is an estimate.
    * - final-11
      - d70221e's RTL, scripts of 476e74c
      - ofe_top
-     - make NUM_CORES=12 views-ofe_antenna (44 min; eco-4 again, make NUM_CORES=3 signoff-ofe_antenna: SIGNOFF PASS, 27 checks) and make NUM_CORES=12 final-ofe_top on a new machine's empty build: synthesis, placement, clock stage and route repeat place-15, cts-11 and route-10 figure for figure (placement -65.9 ps, TNS -834.1 ps, hold -18.1 ps; tree at 831.1 ps, -36.7 / +10.7 ps; route 41,414, 5,228, 3,804, 114, 0 router markers in 1 h 38 min); ECO stage: the same 376 swaps (setup +5.2 ps at SS, hold -41.6 ps at FF), 4 driver clones placed by 476e74c's rule (clkbuf_leaf_37_core_clock's beside its driver), 1 cell sized, 83 delay cells for hold and 14 at 11 groups of scan enable pins; the step's own timing setup +5.2 ps at SS, hold +5.7 / +7.7 / +3.0 ps at SS / TT / FF; incremental route running when this table was written
-     - +5.2 (ECO stage, after the swaps)
-     - not read
-     - -41.6 (FF, ECO stage, after the swaps)
+     - make NUM_CORES=12 views-ofe_antenna (44 min; eco-4 again, make NUM_CORES=3 signoff-ofe_antenna: SIGNOFF PASS, 27 checks) and make NUM_CORES=12 final-ofe_top on a new machine's empty build: synthesis, placement, clock stage and route repeat place-15, cts-11 and route-10 figure for figure (placement -65.9 ps, TNS -834.1 ps, hold -18.1 ps; tree at 831.1 ps, -36.7 / +10.7 ps; route 41,414, 5,228, 3,804, 114, 0 router markers in 1 h 38 min); ECO stage: the same 376 swaps (setup +5.2 ps at SS, hold -41.6 ps at FF), 4 driver clones placed by 476e74c's rule (clkbuf_leaf_37_core_clock's beside its driver), 1 cell sized, 83 delay cells for hold and 14 at 11 groups of scan enable pins; the step's own timing setup +5.2 ps at SS, hold +5.7 / +7.7 / +3.0 ps at SS / TT / FF; incremental route clean after one DRT-1231 retry; final stage, GDS, make views-ofe_top and make handoff; the flow's routed report setup -10.3 ps at SS (u_cfg_decoder/layout_ok from cfg_data[7]), hold -12.8 ps at FF (u_fft_input/pair_bus[132]); make signoff from a clean checkout of commit 38da9c7, which builds this layout: slack fails (setup -9.8 ps at SS on 3 endpoints, hold -12.8 ps at FF on 1 in both modes) and record fails (wire length 1.3562e+06 um against 1.3169e+06), no other item fails outside the pending rows
+     - -9.8 (sign-off)
+     - -26.9 (sign-off)
+     - -12.8 (FF, sign-off, both modes)
      - 0 (global route)
-     - 0 router violations (route stage)
+     - 0 router violations (ECO route)
      - not recorded
 
 Records of the runs that decided something are in the .rst files beside

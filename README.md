@@ -54,53 +54,46 @@ commit 06defb9).
 **Partition.** `ofe_antenna` on this RTL is eco-4
 (runs/ofe_antenna_eco_4.rst): SIGNOFF PASS with 26 checks, setup +15.4 ps
 and hold +6.3 ps (`signoff run signoff/ofe_antenna.toml -j 4 --record`),
-and `make checks-ofe_antenna` passes. This machine's build rebuilt it from
-synthesis at commit 476e74c (`make NUM_CORES=12 views-ofe_antenna`, 44 min),
-and its ECO stage placed the same single hold buffer as eco-4
-(`eco_hold_03480` at 19.17, 4.32 um). Its sign-off run there (`make
-NUM_CORES=3 signoff-ofe_antenna`, 31 min) read SIGNOFF PASS with 27
-checks, setup +15.4 ps and hold +6.3 ps; the mutant check's survivors
-there are listed in tb/pending. Its views
+and `make checks-ofe_antenna` passes. A rebuild from synthesis at commit
+476e74c (`make NUM_CORES=12 views-ofe_antenna`, 44 min) placed the same
+single ECO hold buffer as eco-4 (`eco_hold_03480` at 19.17, 4.32 um), and
+its sign-off run (`make NUM_CORES=3 signoff-ofe_antenna`, 31 min) read
+SIGNOFF PASS with 27 checks, setup +15.4 ps and hold +6.3 ps; the mutant
+check's survivors there are listed in tb/pending. Its views
 (`ofe_antenna.lef`, `ofe_antenna_slow.lib`, `_fast.lib`, `_typ.lib`) are
 written by `make views-ofe_antenna`.
 
 **Top.** No top layout of this RTL is signed off, so none of the four
 mends is in a signed-off top, and the faults stay open at the top.
 
-The last top layout of this RTL that reached GDS is final-10 (place-15,
-cts-11 and route-10 at commit a18d79f, ECO insertion of commit bda3f6a).
-Its sign-off run in part (`signoff run signoff/ofe_top.toml --only
-slack,clocks,electrical`) passed clocks and electrical and failed slack:
-setup -57.1 ps at SS on 19 endpoints of ring 2, whose launch clock ran
-through a leaf buffer's clone that the ECO stage had put at its one far
-pin, so that the clone's input wire loaded the BUFx2 balance buffer before
-it with 20.6 fF; hold -15.9 ps at SS and -12.8 ps at FF. The rest of its
-sign-off did not run, and its build was lost with its machine
-(runs/ofe_top_current_rtl.rst). Since commit 476e74c the ECO stage takes
-a clone from its driver towards the far pins only as far as the input
-net's own wire is long.
-
-This machine's build laid the top out again from synthesis at commit
-476e74c (`make NUM_CORES=12 final-ofe_top`, on eco-4's views rebuilt
-here). Placement, clock stage and route repeat place-15, cts-11 and
-route-10 figure for figure: placement setup -65.9 ps (TNS -0.83 ns) and
+`make signoff` builds the top as final-11. Placement, clock stage and
+route are place-15, cts-11 and route-10, repeated figure for figure in a
+rebuild at commit 476e74c: placement setup -65.9 ps (TNS -0.83 ns) and
 hold -18.1 ps at SS with ideal clocks; the tree balanced to 831.1 ps with
 setup -36.7 ps and hold +10.7 ps after the clock stage; the route without
 global-route overflow and clean in detail after five passes (41,414,
 5,228, 3,804, 114 and 0 router markers) in 1 h 38 min on 12 threads.
-The ECO stage (run final-11) read route-10's setup -104.9 ps at SS and
-hold -59.9 ps at FF again, and its 376 threshold-voltage swaps left setup
-+5.2 ps at SS and hold -1.3 ps at SS, -0.2 ps at TT and -41.6 ps at FF on
-23 endpoints, as on route-10. Its insertion step made 4 driver clones,
-`clkbuf_leaf_37_core_clock`'s now beside its driver (0.6 of 93.4 um
-towards its far pin), sized one cell and added 83 delay cells for hold
-and 14 at 11 groups of scan enable pins, the same counts as on final-10;
-its own timing, with the new nets' estimates, read setup +5.2 ps at SS
-and hold +5.7 ps at SS, +7.7 ps at TT and +3.0 ps at FF, as final-10's
-did before sign-off read it. Its incremental detailed route was running
-when this README was written. The final stage, the GDS, the top's
-sign-off, flat timing of both levels, `make views-ofe_top` and `make
-handoff` have not run on final-11.
+The ECO stage on the routed database reads setup -104.9 ps at SS and hold
+-59.9 ps at FF, and its 376 threshold-voltage swaps leave setup +5.2 ps at
+SS and hold -41.6 ps at FF on 23 endpoints. Its insertion step makes 4
+driver clones, sizes one cell and adds 83 delay cells for hold and 14 at
+11 groups of scan enable pins, and routes them incrementally (clean after
+one DRT-1231 retry). Its own timing, with lumped estimates for the nets
+that it makes, reads setup +5.2 ps at SS and hold +3.0 ps at FF, which the
+routed result does not hold: the flow's routed report on final-11 reads
+setup -10.3 ps at SS and hold -12.8 ps at FF, and `make signoff` from a
+clean checkout of commit 38da9c7 fails on final-11 at
+
+- setup -9.8 ps at SS, `cfg_data[7]` to `u_cfg_decoder/layout_ok` (3
+  endpoints, 26.9 ps in all);
+- hold -12.8 ps at FF in both modes, ring 5's slot tag
+  `g_ring[5].u_ring/g_slot_tag[5].tag[0]` to `u_fft_input/pair_bus[132]`
+  (1 endpoint);
+- the record: wire length 1.3562e+06 um against the 1.3169e+06 um that
+  final-9 recorded in runs/signoff.csv (2% allowed).
+
+These four stand in tb/pending with their figures; no other item of that
+run failed outside the pending rows.
 
 Top synthesis maps the configuration decoder's six decode cones from
 `cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
@@ -119,11 +112,12 @@ channels (6.02 um); flat timing of both levels failed on setup (-20.3 ps at
 SS on 20 endpoints) and on the core_clk tree (runs/ofe_top_flat_9.rst).
 
 **Hand-off views.** The partition's LEF and Liberty per corner exist for
-this RTL. The top's LEF (`ofe_top.lef`), its Liberty per corner
-(`ofe_top_slow.lib`, `_fast.lib`, `_typ.lib`) and the hand-off SDC of both
-levels in both modes (`<level>.func.sdc`, `<level>.shift.sdc`, `make
-handoff`) were written on final-10, whose timing failed sign-off and whose
-build was lost; none exist for a layout of this RTL now: they are open.
+this RTL (`make views-ofe_antenna`). The top's LEF (`ofe_top.lef`), its
+Liberty per corner (`ofe_top_slow.lib`, `_fast.lib`, `_typ.lib`) and the
+hand-off SDC of both levels in both modes (`<level>.func.sdc`,
+`<level>.shift.sdc`) are written by `make views-ofe_top` and `make
+handoff` on the built top; no top layout of this RTL that passes sign-off
+stands for them, so they are open.
 
 Scripts that the current layouts no longer use stay in `flow/retired/`,
 outside the build and CI: `eco_port_swap.tcl`, the partition's port-buffer
@@ -140,9 +134,9 @@ takes six more rows: the floorplan check holds both levels to 735.0 x
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. The partition rows are of eco-4, on the current RTL. Top
-rows name their run: place-15, cts-11, route-10, final-10 and final-11
-are of the current RTL (final-10 reached GDS and failed sign-off's slack
-check, final-11 was in its ECO stage's route at this README's commit); rows of final-9 are of the RTL
+rows name their run: place-15, cts-11, route-10 and final-11 are of the
+current RTL (final-11 is what `make signoff` builds; its sign-off fails
+on slack and record); rows of final-9 are of the RTL
 frozen at e7e9a2a, before the alignment mends, the last top layout that
 was run through the whole sign-off. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
@@ -161,8 +155,8 @@ and is an estimate.
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10 (rebuilt identically on this machine): routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11's insertion step: setup +5.2 ps, hold +5.7 / +7.7 / +3.0 ps in its own session, its route running at this README's commit | route-10, final-11 | open |
-| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-10, sign-off's slack check failed: setup -57.1 ps at SS (19 endpoints of ring 2, launched through a misplaced leaf clock clone), hold -15.9 ps at SS and -12.8 ps at FF; final-9 (RTL before the mends): setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-10 (signoff run --only slack,clocks,electrical), final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11 after the insertion step: setup +5.2 ps, hold +5.7 / +7.7 / +3.0 ps in the step's own session, setup -10.3 ps at SS and hold -12.8 ps at FF in the flow's routed report | route-10, final-11 | open |
+| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-11, sign-off's slack check fails: setup -9.8 ps at SS (`cfg_data[7]` to `u_cfg_decoder/layout_ok`, 3 endpoints), hold -12.8 ps at FF in both modes (`u_fft_input/pair_bus[132]`, 1 endpoint); final-9 (RTL before the mends): setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-11 (make signoff from a clean checkout of 38da9c7), final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL, in tb/pending |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
@@ -177,8 +171,8 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt on this machine (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-10 in part (slack failed, clocks and electrical passed); final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, top sign-off runs on final-10 (in part) and at b7664d2 | partition met, top open (no signed-off layout of the current RTL; size) |
-| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC written on final-10 (timing failed, build lost), none for a layout of the current RTL now | final-10 | open |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-11 fails on slack (setup and hold) and on the record's wire length, which stand in tb/pending; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no signed-off layout of the current RTL; size, slack, record) |
+| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC are written by `make views-ofe_top` and `make handoff`, on no top layout of the current RTL that passes sign-off | eco-4 | open |
 
 ## Closed and open
 
@@ -195,17 +189,16 @@ flow from synthesis to GDS on the partition's views, with the decoder's
 port cones mapped again after synthesis, a clock stage of its own, and an
 ECO stage on the routed database that swaps threshold voltages, clones
 drivers, moves input buffers, sizes cells and adds delay cells, with an
-incremental route (run to GDS on final-10 of the current RTL, and through
+incremental route (run to GDS on final-11 of the current RTL, and through
 the whole sign-off on final-9, of the RTL before the mends);
 the project's own checks of the partition, of the RTL (four-state reset
 simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
-final-10 failed sign-off's slack check and its build was lost, and
-final-11 was in its ECO stage's incremental route when this README was
-written, so no layout of it has a whole sign-off run, flat timing of both
-levels or hand-off views, and the four alignment faults stay open at the
-top until one does; the top's LEF, its Liberty per corner and both
+final-11, which `make signoff` builds, fails sign-off on setup (-9.8 ps at
+SS), hold (-12.8 ps at FF in both modes) and the record's wire length, so
+no layout of it is signed off, and the four alignment faults stay open at
+the top until one is; the top's LEF, its Liberty per corner and both
 levels' functional and shift-mode SDC (`make views-ofe_top`, `make
 handoff`), for which no layout of the current RTL stands now; the top's cell
 count (1.1104e+05 at synthesis against 57,000), which kept final-9's
