@@ -58,13 +58,17 @@ TOP_ROUTE_SETTINGS := PRE_GLOBAL_ROUTE_TCL=$(call hooks,top_route_setup.tcl) SKI
 # routes the changed nets (top_eco_insert.tcl). TOP_ECO_INSERT=0 leaves
 # the stage at the swaps alone.
 TOP_ECO_INSERT ?= 1
-TOP_ECO_SCRIPTS := $(call hooks,top_eco.tcl $(if $(filter 1,$(TOP_ECO_INSERT)),top_eco_shift.tcl top_eco_insert.tcl))
+TOP_ECO_SCRIPTS := $(call hooks,top_eco.tcl top_eco_lib.tcl $(if $(filter 1,$(TOP_ECO_INSERT)),top_eco_shift.tcl top_eco_insert.tcl))
 TOP_ECO_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_SLVT_PERCENT=25
+# The touch-up extracts the stage's result as the final stage does and
+# mends what reads under the margins there by swaps alone, which keep every
+# wire (top_eco_touch.tcl)
+TOP_TOUCH_SCRIPTS := $(call hooks,top_eco_touch.tcl top_eco_lib.tcl top_eco_shift.tcl)
 
 TOP_FINAL_SCRIPTS := $(call hooks,top_final_layers.tcl top_route_report.tcl)
 TOP_FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(call hooks,top_final_layers.tcl)
 
-.PHONY: cts-ofe_top route-ofe_top eco-ofe_top final-ofe_top signoff-ofe_top image-routed-ofe_top
+.PHONY: cts-ofe_top route-ofe_top eco-ofe_top touch-ofe_top final-ofe_top signoff-ofe_top image-routed-ofe_top
 
 # Clock tree, SRAM clocks and repair at both corners
 cts-ofe_top: place-ofe_top
@@ -93,13 +97,27 @@ eco-ofe_top: route-ofe_top
 	  --run "$(top_orfs) ECO_STEP=extract RUN_SCRIPT=$(call hooks,top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract run" \
 	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_STEP=swap ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run" \
 	  $(if $(filter 1,$(TOP_ECO_INSERT)),--run "$(top_orfs) $(TOP_ECO_SETTINGS) RUN_SCRIPT=$(call hooks,top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift run" \
-	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco_insert.tcl) RUN_LOG_NAME_STEM=5_4_eco_insert run")
+	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco_insert.tcl) RUN_LOG_NAME_STEM=5_4_eco_insert run") \
+	  --result $(top_results)/5_4_eco_result.odb \
+	  --run "cp $(top_results)/5_route.odb $(top_results)/5_4_eco_result.odb"
+
+# Touch-up of the ECO's result, which it keeps aside, so that a rerun
+# starts from that and not from its own result
+touch-ofe_top: eco-ofe_top
+	@$(call stage,ofe_top,touch) \
+	  $(foreach file,$(call stamp,ofe_top,eco) $(top_inputs) $(TOP_TOUCH_SCRIPTS),--input $(file)) \
+	  --result $(top_results)/5_route.odb --result $(top_results)/5_5_touch.spef \
+	  --clear '$(top_results)/5_5_*' \
+	  --run "$(top_orfs) TOUCH_STEP=extract RUN_SCRIPT=$(call hooks,top_eco_touch.tcl) RUN_LOG_NAME_STEM=5_5_touch_extract run" \
+	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SHIFT_ODB=5_4_eco_result.odb ECO_SHIFT_SPEF=5_5_touch.spef ECO_SHIFT_LIST=5_5_touch_shift_hold.rpt RUN_SCRIPT=$(call hooks,top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_5_touch_shift run" \
+	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) TOUCH_STEP=swap ECO_SDC=5_route.sdc RUN_SCRIPT=$(call hooks,top_eco_touch.tcl) RUN_LOG_NAME_STEM=5_5_touch run" \
+	  --run "$(top_orfs) $(TOP_ECO_SETTINGS) ECO_SHIFT_ODB=5_route.odb ECO_SHIFT_SPEF=5_5_touch.spef ECO_SHIFT_LIST=5_5_touch_shift_after.rpt RUN_SCRIPT=$(call hooks,top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_5_touch_shift_after run"
 
 # Density fill, extraction, final database, GDS with the partitions' own,
 # and the routed report
-final-ofe_top: eco-ofe_top
+final-ofe_top: touch-ofe_top
 	@$(call stage,ofe_top,final) \
-	  $(foreach file,$(call stamp,ofe_top,eco) $(call stamp,ofe_antenna,final) $(top_inputs) $(TOP_FINAL_SCRIPTS),--input $(file)) \
+	  $(foreach file,$(call stamp,ofe_top,touch) $(call stamp,ofe_antenna,final) $(top_inputs) $(TOP_FINAL_SCRIPTS),--input $(file)) \
 	  --result $(top_results)/6_final.odb --result $(top_results)/6_final.gds \
 	  --clear '$(top_results)/6_*' \
 	  --run "$(top_orfs) $(TOP_FINAL_SETTINGS) do-finish" \

@@ -287,4 +287,77 @@ TT and +3.0 ps at FF, as final-10's step did; four of the decoder's
 endpoints and ``u_fft_input/pair_bus[132]`` stayed up to 2.0 ps short of
 the 5 ps margin for want of a pin with 17 ps of setup slack. The step's
 incremental route stopped once with DRT-1231 at a scan enable pin of ring
-1, as on final-10, and was routing again when this record was written.
+1, as on final-10, and then ended clean (11, 11 and 0 router markers). The
+final stage wrote the GDS. The flow's routed report read setup -10.3 ps at
+SS (``u_cfg_decoder/layout_ok`` from ``cfg_data[7]``) and hold -12.8 ps at
+FF (``u_fft_input/pair_bus[132]``), and ``make signoff`` from a clean
+checkout of commit 38da9c7, which builds this layout, failed on slack
+(setup -9.8 ps at SS on 3 endpoints, hold -12.8 ps at FF in both modes)
+and on the record (wire length 1.3562e+06 um against final-9's
+1.3169e+06 um).
+
+final-12: the touch-up
+----------------------
+
+The machine's build was empty again. ``make NUM_CORES=12 views-ofe_antenna``
+and ``make NUM_CORES=12 route-ofe_top`` at commit b4c785a rebuilt the
+partition (eco-4 again; ``make NUM_CORES=3 signoff-ofe_antenna``: SIGNOFF
+PASS, 27 checks, +15.4 / +6.3 ps, 25 min) and the top's synthesis,
+placement, clock stage and route, each figure for figure as final-11's
+(route: 41,414, 5,228, 3,804, 114 and 0 router markers). ``make
+NUM_CORES=12 eco-ofe_top`` with the swap procedures moved to
+``flow/scripts/top_eco_lib.tcl`` made the same 376 swaps (setup -104.9 to
++5.2 ps, hold -59.9 to -41.6 ps) and the same insertion (4 clones, 1
+sized cell, 83 and 14 delay cells, own timing setup +5.2 ps and hold
++3.0 ps at FF; its route clean after one DRT-1231 retry), now with the
+step's view of every endpoint within 30 ps of failing written beside it.
+The 71 new cells whose planned places were read back from the step's list
+and log lie 0 to 9.4 um from them after legalization.
+
+The touch-up stage extracted that database as the final stage does and
+compared the insertion step's view with it (``5_5_touch_compare.rpt``): of
+5,573 endpoints that either side puts within 30 ps of failing, 5,317 read
+within 2 ps of the estimate, 224 better, 20 between 2 and 5 ps worse and
+12 more than 5 ps worse::
+
+  routed - estimate  endpoint                          check  estimate  routed
+   -16.57   u_cfg_decoder/layout_ok/D                  setup SS   6.00   -10.57
+   -15.96   u_cfg_decoder/clear_ok/D                   setup SS   7.30    -8.66
+   -15.78   u_fft_input/pair_bus[132]/D                hold FF    3.00   -12.78
+   -15.24   u_cfg_decoder/commit_taken/D               setup SS   5.22   -10.02
+   -11.39   u_fft_input/pair_bus[173]/D                setup SS  13.51     2.12
+    -9.55   u_cfg_decoder/commit_ok/D                  setup SS  10.43     0.88
+
+``pair_bus[132]``'s delay cell (``eco_hold111414``, at the register's D
+pin) carried 15.7 ps at FF of its input net's old wire delay (17.2 fF),
+about what the routed result lacks; the decoder's endpoints are port
+paths from ``cfg_data``, each with several of the step's delay cells on
+its shorter paths. Which part of each estimate is wrong was not traced
+further.
+
+Its first version held the hold of every path through a sped-up cell to
+17 ps (the 5 ps margin and the shift mode's 12 ps offset at SS) at every
+corner, and made 22 swaps: setup -2.2 ps at SS (``clear_ok``, from
+``cfg_data[21]`` through the BUFx2 RVT input buffer ``input225`` and delay
+cell ``eco_hold111401``, with 16.9 ps of hold through each), hold +1.1 ps
+at FF. Sign-off's slack check on that database (``signoff run --only
+slack -j 3`` with ``-D results``, 22 min) read setup -1.4 ps at SS
+(``cfg_data[21]`` to ``clear_ok``, 1 of 56,115 endpoints) and hold
++1.06 ps, and flagged the two hold rows of the pending list, under which
+nothing failed any more. The stage now takes each corner's own offset
+(12.0 ps at SS, 7.6 at TT, 4.4 at FF), and made 21 swaps (9 for setup,
+among them ``input225`` and the capture register of ``commit_taken``, 12
+for hold, among them ``eco_hold111414`` from SLVT to RVT and the launching
+register in ring 5): setup +0.2 ps at SS (``clear_ok``), hold +1.1 ps at
+FF (``pair_bus[132]``), and in shift mode a least hold of +3.97 ps at SS
+(``commit_taken``) and +1.06 ps at FF; the scan enable pins of FFT stage
+5's delay line stay between +1.5 and +5.0 ps in shift mode, positive, out
+of this mode's reach.
+
+Sign-off's slack check on that database (``signoff run --only slack -j 6``
+with ``-D results``, 22 min) passed, 36 of 36 items: setup +1.03 ps at SS
+and hold +1.06 ps, the least over both modes and every corner. ``make
+NUM_CORES=8 final-ofe_top`` then wrote final-12's GDS; the flow's routed
+report reads setup +0.5 ps at SS (``clear_ok``) and hold +1.1 ps at FF
+(``pair_bus[132]``). The rest of the whole sign-off, flat timing, ``make
+views-ofe_top`` and ``make handoff`` did not run on final-12.

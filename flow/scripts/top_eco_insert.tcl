@@ -852,6 +852,28 @@ dict for {key group} $scan_groups {
 puts "ECO insert: $scan_count delay cells at [dict size $scan_groups] groups of scan pins"
 close $::insert_log
 
+# This step's own view of the endpoints within 30 ps of failing, and of the
+# worst paths, with its estimates for the new nets and cells, which the
+# touch-up (top_eco_touch.tcl) compares with the routed and extracted
+# result; reports only, after every decision
+set view_file $::env(REPORTS_DIR)/5_4_eco_insert_view.rpt
+set view [open $view_file w]
+puts $view "# endpoint check corner slack (ps), as the insertion step estimates them"
+foreach corner $::env(CORNERS) {
+  foreach kind {max min} {
+    foreach path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 30.0] {
+      puts $view [format "%s %s %s %.2f" [get_full_name [get_property $path endpoint]] $kind $corner \
+                    [get_property $path slack]]
+    }
+  }
+}
+close $view
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins} \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/5_4_eco_insert_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap input_pins} \
+  -format full_clock_expanded >> $::env(REPORTS_DIR)/5_4_eco_insert_paths.rpt
+
 # Legalize the new cells among the others, which stay where they are
 set locked {}
 set new_names [dict create]

@@ -10,6 +10,15 @@
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# The database, its parasitics and the list's name: the insertion step's
+# by default, others for the touch-up (top_eco_touch.tcl)
+proc setting { name default } {
+  return [expr { [info exists ::env($name)] ? $::env($name) : $default }]
+}
+set design_file [setting ECO_SHIFT_ODB 5_route.odb]
+set spef_file [setting ECO_SHIFT_SPEF 5_4_eco.spef]
+set list_name [setting ECO_SHIFT_LIST 5_4_eco_shift_hold.rpt]
+
 set ::env(CORNERS) "slow fast typ"
 set ::env(TYP_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
 
@@ -22,16 +31,16 @@ set clocks [open $clocks_sdc w]
 puts $clocks "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
 puts $clocks "set_case_analysis 1 \[get_ports scan_mode\]"
 close $clocks
-load_design 5_route.odb [file tail $clocks_sdc]
+load_design $design_file [file tail $clocks_sdc]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$spef_file
 }
 set_propagated_clock [all_clocks]
 read_sdc [file join [file dirname $::env(CONSTRAINTS_SDC)] $::env(DESIGN_NAME).shift.sdc]
 set_propagated_clock [all_clocks]
 
 set margin $::env(ECO_HOLD_MARGIN)
-set list_file $::env(REPORTS_DIR)/5_4_eco_shift_hold.rpt
+set list_file $::env(REPORTS_DIR)/$list_name
 set list [open $list_file w]
 puts $list "# endpoint corner shift-mode hold slack (ps), under the margin of $margin ps"
 set count 0

@@ -66,34 +66,47 @@ written by `make views-ofe_antenna`.
 **Top.** No top layout of this RTL is signed off, so none of the four
 mends is in a signed-off top, and the faults stay open at the top.
 
-`make signoff` builds the top as final-11. Placement, clock stage and
-route are place-15, cts-11 and route-10, repeated figure for figure in a
-rebuild at commit 476e74c: placement setup -65.9 ps (TNS -0.83 ns) and
-hold -18.1 ps at SS with ideal clocks; the tree balanced to 831.1 ps with
-setup -36.7 ps and hold +10.7 ps after the clock stage; the route without
-global-route overflow and clean in detail after five passes (41,414,
-5,228, 3,804, 114 and 0 router markers) in 1 h 38 min on 12 threads.
-The ECO stage on the routed database reads setup -104.9 ps at SS and hold
--59.9 ps at FF, and its 376 threshold-voltage swaps leave setup +5.2 ps at
-SS and hold -41.6 ps at FF on 23 endpoints. Its insertion step makes 4
-driver clones, sizes one cell and adds 83 delay cells for hold and 14 at
-11 groups of scan enable pins, and routes them incrementally (clean after
-one DRT-1231 retry). Its own timing, with lumped estimates for the nets
-that it makes, reads setup +5.2 ps at SS and hold +3.0 ps at FF, which the
-routed result does not hold: the flow's routed report on final-11 reads
-setup -10.3 ps at SS and hold -12.8 ps at FF, and `make signoff` from a
-clean checkout of commit 38da9c7 fails on final-11 at
+`make signoff` builds the top as final-12. Placement, clock stage and
+route are place-15, cts-11 and route-10, repeated figure for figure in
+rebuilds at commits 476e74c and b4c785a: placement setup -65.9 ps (TNS
+-0.83 ns) and hold -18.1 ps at SS with ideal clocks; the tree balanced to
+831.1 ps with setup -36.7 ps and hold +10.7 ps after the clock stage; the
+route without global-route overflow and clean in detail after five passes
+(41,414, 5,228, 3,804, 114 and 0 router markers) in 1 h 38 min on 12
+threads. The ECO stage on the routed database reads setup -104.9 ps at SS
+and hold -59.9 ps at FF, and its 376 threshold-voltage swaps leave setup
++5.2 ps at SS and hold -41.6 ps at FF on 23 endpoints. Its insertion step
+makes 4 driver clones, sizes one cell and adds 83 delay cells for hold and
+14 at 11 groups of scan enable pins, and routes them incrementally (clean
+after one DRT-1231 retry); its own timing, with lumped estimates for the
+nets that it makes and the lost wire delay carried in its new cells,
+reads setup +5.2 ps at SS and hold +3.0 ps at FF.
 
-- setup -9.8 ps at SS, `cfg_data[7]` to `u_cfg_decoder/layout_ok` (3
-  endpoints, 26.9 ps in all);
-- hold -12.8 ps at FF in both modes, ring 5's slot tag
-  `g_ring[5].u_ring/g_slot_tag[5].tag[0]` to `u_fft_input/pair_bus[132]`
-  (1 endpoint);
-- the record: wire length 1.3562e+06 um against the 1.3169e+06 um that
-  final-9 recorded in runs/signoff.csv (2% allowed).
+The touch-up stage (`make touch-ofe_top`, `flow/scripts/top_eco_touch.tcl`)
+then extracts the inserted and routed database as the final stage does.
+There it reads setup -10.6 ps at SS on 3 endpoints (`u_cfg_decoder`'s
+`layout_ok`, `commit_taken` and `clear_ok` from `cfg_data`) and hold
+-12.8 ps at FF (`u_fft_input/pair_bus[132]`, whose delay cell carried
+15.7 ps of its input net's old wire delay): of 5,573 endpoints that either
+side puts within 30 ps of failing, 12 read more than 5 ps worse than the
+insertion step's estimate, the worst these four by 15.2 to 16.6 ps
+(runs/ofe_top_current_rtl.rst). Its 21 threshold-voltage swaps, each kept
+only where the design's shortfall under the margins falls and the hold of
+the paths through a sped-up cell keeps each corner's shift-mode offset,
+leave setup +0.2 ps at SS and hold +1.1 ps at FF in its own timing, and
++3.97 ps at SS and +1.06 ps at FF for the shift mode's least hold. Sign-off's
+slack check on final-12's routed database (`signoff run --only slack` with
+`-D results`, as the final stage adds no fill) passes, 36 of 36 items: setup +1.0 ps at SS and hold +1.06 ps at FF, the
+least over both modes and every corner (paths through the fake SRAMs are
+estimates, their views being typical only). The final stage then wrote
+final-12's GDS, and the flow's routed report reads setup +0.5 ps at SS
+(`clear_ok`) and hold +1.1 ps at FF (`pair_bus[132]`).
 
-These four stand in tb/pending with their figures; no other item of that
-run failed outside the pending rows.
+The rest of the whole sign-off, flat timing of both levels, `make
+views-ofe_top` and `make handoff` have not run on final-12. The record's
+wire length (1.3562e+06 um on final-11, which final-12 keeps wire for
+wire, against the 1.3169e+06 um that final-9 recorded) stands in
+tb/pending until a whole sign-off run renews runs/signoff.csv.
 
 Top synthesis maps the configuration decoder's six decode cones from
 `cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
@@ -134,9 +147,10 @@ takes six more rows: the floorplan check holds both levels to 735.0 x
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. The partition rows are of eco-4, on the current RTL. Top
-rows name their run: place-15, cts-11, route-10 and final-11 are of the
-current RTL (final-11 is what `make signoff` builds; its sign-off fails
-on slack and record); rows of final-9 are of the RTL
+rows name their run: place-15, cts-11, route-10, final-11 and final-12
+are of the current RTL (final-12 is what `make signoff` builds; its
+sign-off slack check passes, and the rest of its sign-off has not run);
+rows of final-9 are of the RTL
 frozen at e7e9a2a, before the alignment mends, the last top layout that
 was run through the whole sign-off. Top-level timing rests on the fake SRAMs' typical-only views
 and is an estimate.
@@ -155,8 +169,8 @@ and is an estimate.
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -1.3 / -0.2 / -41.6 ps (23 endpoints at FF); final-11 after the insertion step: setup +5.2 ps, hold +5.7 / +7.7 / +3.0 ps in the step's own session, setup -10.3 ps at SS and hold -12.8 ps at FF in the flow's routed report | route-10, final-11 | open |
-| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-11, sign-off's slack check fails: setup -9.8 ps at SS (`cfg_data[7]` to `u_cfg_decoder/layout_ok`, 3 endpoints), hold -12.8 ps at FF in both modes (`u_fft_input/pair_bus[132]`, 1 endpoint); final-9 (RTL before the mends): setup +2.8 ps at SS (`cfg_data[29]` to `u_cfg_decoder/commit_ok`), hold +5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in the functional and the shift mode | final-11 (make signoff from a clean checkout of 38da9c7), final-9 (slack check: PASS, 36 of 36, with the pending rows out) | open on the current RTL, in tb/pending |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -41.6 ps at FF (23 endpoints); after its insertion step: setup -10.6 ps at SS, hold -12.8 ps at FF (its own estimate +5.2 and +3.0 ps); final-12 after the touch-up's 21 swaps: setup +0.5 ps at SS, hold +1.1 ps at FF (routed report) | route-10, final-12 | met |
+| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-12, sign-off's slack check PASS, 36 of 36 items: setup +1.0 ps at SS (`u_cfg_decoder/clear_ok`), hold +1.06 ps (`u_fft_input/pair_bus[132]` at FF), both modes; final-11 (before the touch-up): setup -9.8 ps at SS, hold -12.8 ps at FF; paths through the fake SRAMs are estimates | final-12 (signoff run --only slack on its routed database), final-11 (make signoff from a clean checkout of 38da9c7) | met on final-12 (slack check alone) |
 | Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
 | Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
 | Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
@@ -171,7 +185,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-11 fails on slack (setup and hold) and on the record's wire length, which stand in tb/pending; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no signed-off layout of the current RTL; size, slack, record) |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c and again at b4c785a (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-12's slack check passes, the rest of its whole sign-off has not run, and the record's wire length (final-11's, which final-12 keeps) stands in tb/pending; final-11 failed on slack and record; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, signoff run --only slack on final-12, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no whole sign-off of the current RTL's top; size, record) |
 | Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC are written by `make views-ofe_top` and `make handoff`, on no top layout of the current RTL that passes sign-off | eco-4 | open |
 
 ## Closed and open
@@ -189,16 +203,20 @@ flow from synthesis to GDS on the partition's views, with the decoder's
 port cones mapped again after synthesis, a clock stage of its own, and an
 ECO stage on the routed database that swaps threshold voltages, clones
 drivers, moves input buffers, sizes cells and adds delay cells, with an
-incremental route (run to GDS on final-11 of the current RTL, and through
-the whole sign-off on final-9, of the RTL before the mends);
+incremental route, and a touch-up on its own extraction of the result
+that mends what reads under the margins there by threshold-voltage swaps
+(run to GDS on final-12 of the current RTL, whose sign-off slack check
+passes, and through the whole sign-off on final-9, of the RTL before the
+mends);
 the project's own checks of the partition, of the RTL (four-state reset
 simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
-final-11, which `make signoff` builds, fails sign-off on setup (-9.8 ps at
-SS), hold (-12.8 ps at FF in both modes) and the record's wire length, so
-no layout of it is signed off, and the four alignment faults stay open at
-the top until one is; the top's LEF, its Liberty per corner and both
+final-12, which `make signoff` builds, passes sign-off's slack check
+(setup +1.0 ps, hold +1.06 ps), but the rest of its whole sign-off, flat
+timing of both levels and the renewal of the record's wire length have
+not run, so no layout of it is signed off, and the four alignment faults
+stay open at the top until one is; the top's LEF, its Liberty per corner and both
 levels' functional and shift-mode SDC (`make views-ofe_top`, `make
 handoff`), for which no layout of the current RTL stands now; the top's cell
 count (1.1104e+05 at synthesis against 57,000), which kept final-9's
@@ -241,7 +259,7 @@ the first failure.
 | `make place-ofe_antenna`, `make place-ofe_top` | each level through placement |
 | `make final-ofe_antenna` | the partition to GDS, with its hold ECO on the routed database |
 | `make views-ofe_antenna` | the partition's routed views, one corner a session |
-| `make cts-ofe_top`, `make route-ofe_top`, `make eco-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views; `TOP_ECO_INSERT=0` leaves the ECO stage at its threshold-voltage swaps, without the insertion step) |
+| `make cts-ofe_top`, `make route-ofe_top`, `make eco-ofe_top`, `make touch-ofe_top`, `make final-ofe_top` | the top's back end on the routed views (`TOP_VIEWS=placed` builds the top on the placed views; `TOP_ECO_INSERT=0` leaves the ECO stage at its threshold-voltage swaps, without the insertion step); the touch-up extracts the ECO stage's result as the final stage does and mends what reads under the margins there by threshold-voltage swaps alone |
 | `make views-ofe_top` | the top's routed views, `ofe_top.lef` and `ofe_top_slow.lib`, `ofe_top_fast.lib` and `ofe_top_typ.lib`, one corner a session, with the partitions as macros on the views that the top was built with |
 | `make handoff` | both levels' views, then each level's constraints of both modes, read on its routed database and parasitics and written out as `<level>.func.sdc` and `<level>.shift.sdc` with every port budget's reference register named |
 | `make checks-ofe_antenna`, `make checks-rtl`, `make checks-ofe_top` | the project's own checks (`TOP_RUN` and `ANTENNA_RUN` name the sign-off runs that flat timing reads) |
