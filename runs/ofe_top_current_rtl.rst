@@ -359,5 +359,8 @@ with ``-D results``, 22 min) passed, 36 of 36 items: setup +1.03 ps at SS
 and hold +1.06 ps, the least over both modes and every corner. ``make
 NUM_CORES=8 final-ofe_top`` then wrote final-12's GDS; the flow's routed
 report reads setup +0.5 ps at SS (``clear_ok``) and hold +1.1 ps at FF
-(``pair_bus[132]``). The rest of the whole sign-off, flat timing, ``make
-views-ofe_top`` and ``make handoff`` did not run on final-12.
+(``pair_bus[132]``). ``signoff run --only routing,record --record -j 4``
+on final-12 passed routing and read a wire length of 1.3562e+06 um, as
+final-11's, which it wrote to runs/signoff.csv. The rest of the whole
+sign-off, flat timing, ``make views-ofe_top`` and ``make handoff`` did not
+run on final-12.

@@ -26,4 +26,4 @@ ofe_top,power_mw,305.764
 ofe_top,setup_slack_ns,-0.002058
 ofe_top,synth_cells,117255
 ofe_top,timed_endpoints,135076
-ofe_top,wire_length_um,1.31694e+06
+ofe_top,wire_length_um,1.3562e+06

@@ -102,11 +102,12 @@ estimates, their views being typical only). The final stage then wrote
 final-12's GDS, and the flow's routed report reads setup +0.5 ps at SS
 (`clear_ok`) and hold +1.1 ps at FF (`pair_bus[132]`).
 
-The rest of the whole sign-off, flat timing of both levels, `make
-views-ofe_top` and `make handoff` have not run on final-12. The record's
-wire length (1.3562e+06 um on final-11, which final-12 keeps wire for
-wire, against the 1.3169e+06 um that final-9 recorded) stands in
-tb/pending until a whole sign-off run renews runs/signoff.csv.
+Sign-off's routing check on final-12 (`signoff run --only
+routing,record --record`) passes and reads a wire length of
+1.3562e+06 um, as final-11 (the touch-up keeps every wire), which is now
+recorded in runs/signoff.csv in place of final-9's 1.3169e+06 um. The rest
+of the whole sign-off, flat timing of both levels, `make views-ofe_top`
+and `make handoff` have not run on final-12.
 
 Top synthesis maps the configuration decoder's six decode cones from
 `cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
@@ -185,7 +186,7 @@ and is an estimate.
 | DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
 | Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
 | Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c and again at b4c785a (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-12's slack check passes, the rest of its whole sign-off has not run, and the record's wire length (final-11's, which final-12 keeps) stands in tb/pending; final-11 failed on slack and record; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, signoff run --only slack on final-12, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no whole sign-off of the current RTL's top; size, record) |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c and again at b4c785a (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-12's slack check passes, its routing check passes and its wire length (1.3562e+06 um) is recorded; the rest of its whole sign-off has not run; final-11 failed on slack and record; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, signoff run --only slack on final-12, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no whole sign-off of the current RTL's top; size) |
 | Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC are written by `make views-ofe_top` and `make handoff`, on no top layout of the current RTL that passes sign-off | eco-4 | open |
 
 ## Closed and open
@@ -213,9 +214,8 @@ simulation and crossing latency) and of the top.
 
 Open: the top of the current RTL, which carries the four alignment mends:
 final-12, which `make signoff` builds, passes sign-off's slack check
-(setup +1.0 ps, hold +1.06 ps), but the rest of its whole sign-off, flat
-timing of both levels and the renewal of the record's wire length have
-not run, so no layout of it is signed off, and the four alignment faults
+(setup +1.0 ps, hold +1.06 ps) and its routing check, but the rest of
+its whole sign-off and flat timing of both levels have not run, so no layout of it is signed off, and the four alignment faults
 stay open at the top until one is; the top's LEF, its Liberty per corner and both
 levels' functional and shift-mode SDC (`make views-ofe_top`, `make
 handoff`), for which no layout of the current RTL stands now; the top's cell
