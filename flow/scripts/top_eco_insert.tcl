@@ -217,15 +217,15 @@ dict for {net_name entry} $nets {
   set y [expr { $y / [llength $far] / 1000.0 }]
   # The clone's input wire loads the driver before it, which was sized for
   # the input net as it is, and which no parasitics of this session show
-  # until sign-off. On route-10 a clone of the leaf buffer clkbuf_leaf_37
-  # (BUFx24) sat at its one far pin, its input wire put 20.6 fF on the
-  # BUFx2 balance buffer before it, which then switched with 169.5 ps of
-  # slew, and the 19 endpoints that the leaf clocks missed setup at SS by
-  # up to 57.1 ps in sign-off, where this step had read +5.2 ps. So the
-  # clone goes from its driver towards the far pins' centre only as far as
-  # the input net's own wire is long (0.2 fF/um, as for estimate_load): the
-  # input wire at most doubles, and the rest of the way is the clone's own
-  # output wire, which it drives for the far pins alone.
+  # until sign-off. A clone placed at its far pins adds their whole span to
+  # that input net: a small driver before a large clone, such as a clock
+  # tree's balance buffer before a leaf buffer, then switches with a slow
+  # edge, and every path behind it loses setup that this step does not
+  # see. So the clone goes from its driver towards the far pins' centre
+  # only as far as the input net's own wire is long (0.2 fF/um, as for
+  # estimate_load): the input wire at most doubles, and the rest of the
+  # way is the clone's own output wire, which it drives for the far pins
+  # alone.
   lassign [[sta::sta_to_db_inst $driver_cell] getLocation] dx dy
   set dx [expr { $dx / 1000.0 }]
   set dy [expr { $dy / 1000.0 }]

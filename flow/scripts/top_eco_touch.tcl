@@ -4,11 +4,9 @@
 # The insertion step (top_eco_insert.tcl) decides with estimates: its new
 # nets have lumped loads from their pins' span, and its new cells carry the
 # lost wire delay as instance derates until they are routed. Routed and
-# extracted, its result can read otherwise: on final-11 the flow's routed
-# report read setup -10.3 ps at SS (cfg_data[7] to
-# u_cfg_decoder/layout_ok) and hold -12.8 ps at FF (g_ring[5]'s slot tag
-# to u_fft_input/pair_bus[132]), where the step had read +5.2 ps and
-# +3.0 ps. Here the inserted database is extracted as the final stage
+# extracted, its result can read some picoseconds worse than the step's
+# own timing, by more than the margins, on the paths through its new cells
+# and nets. Here the inserted database is extracted as the final stage
 # extracts it, and the endpoints under the margins are mended by swaps
 # alone, which keep every wire, so that this session's timing is the
 # routed result's.
@@ -56,14 +54,15 @@ puts $swap_log "# instance from to reason"
 source [file join [file dirname [info script]] top_eco_lib.tcl]
 set ::swaps 0
 
-# Shift mode times the port paths up to 12 ps shorter than this mode
-# (route-7's configuration ports: 12.0 ps at SS, 7.6 at TT, 4.4 at FF), so
-# a swap that speeds a path up keeps that corner's offset more hold in hand
-# than the margin, or no less than the path had (a capture register's
-# step, the largest offset at every corner). With 12 ps at every corner,
-# final-12's first touch-up could not speed up the BUFx2 RVT input buffer
-# and hold cell on cfg_data[21]'s path to u_cfg_decoder/clear_ok (hold
-# through them 16.9 ps, setup -2.2 ps at SS).
+# Shift mode times the port paths shorter than this mode, by as much as
+# the offsets below at each corner (the configuration ports, where the
+# difference is largest), so a swap that speeds a path up keeps that
+# corner's offset more hold in hand than the margin, or no less than the
+# path had. The offset is taken per corner because the difference shrinks
+# from SS to FF, and the SS offset at every corner would bar swaps on the
+# configuration ports' setup paths that shift mode's hold does not need
+# barred. A capture register's step, whose paths are not only port paths,
+# keeps the largest offset at every corner.
 set shift_offsets [dict create slow 12.0 typ 7.6 fast 4.4]
 set guarded_hold [expr { $hold_margin + 12.0 }]
 
