@@ -100,8 +100,7 @@ them out again, so that every port budget names its reference register
 (the one nearest the mean clock arrival) and the files need nothing beside
 them.
 
-The partition's views exist for the current RTL. The top's LEF, its
-Liberty views and the hand-off SDC of both levels in both modes have not
-been written for any layout of the current RTL, since no top layout of it
-is finished: they are open. Read the README for what is built so far and
-what is still open.
+Every file of the table exists for the layouts that went through sign-off
+on the current RTL, the partition's eco-4 and the top's final-12. The top
+of final-12 reads SIGNOFF OPEN, with its cell count the one open item;
+read the README for its figures and for what is still open.

@@ -1,14 +1,12 @@
-The top on the alignment mends' RTL (route-8 to route-10, final-10)
-===================================================================
+The top on the alignment mends' RTL (route-8 to route-10, final-10 to final-12)
+===============================================================================
 
 The alignment mends of commits 1125ba1, f624756 and d70221e change the
 top's symbol controller and configuration decoder and, with d70221e, add
 the partition's ``align_full`` output. This record keeps the top layouts
-made on that RTL. One of them, final-10, reached a final layout, whose
-sign-off run in part failed on timing, and its build was lost; the last
-top layout with a whole sign-off run is final-9 (commit 39992fa, RTL frozen at e7e9a2a,
-runs/ofe_top_eco.rst). Timing at the top rests on the fake SRAMs'
-typical-only views and is an estimate.
+made on that RTL. final-12 is the one run through the whole sign-off.
+Timing, power and IR drop at the top rest on the fake SRAMs' typical-only
+views and are estimates.
 
 route-8: commit 1125ba1's RTL
 -----------------------------
@@ -361,6 +359,70 @@ NUM_CORES=8 final-ofe_top`` then wrote final-12's GDS; the flow's routed
 report reads setup +0.5 ps at SS (``clear_ok``) and hold +1.1 ps at FF
 (``pair_bus[132]``). ``signoff run --only routing,record --record -j 4``
 on final-12 passed routing and read a wire length of 1.3562e+06 um, as
-final-11's, which it wrote to runs/signoff.csv. The rest of the whole
-sign-off, flat timing, ``make views-ofe_top`` and ``make handoff`` did not
-run on final-12.
+final-11's, which it wrote to runs/signoff.csv.
+
+final-12: whole sign-off, flat timing and hand-off
+--------------------------------------------------
+
+On the same build, at commit 373ad3d, every stage of both levels read up
+to date, and these ran side by side (15 cores):
+
+- ``signoff run signoff/ofe_top.toml -j 8 --record --out
+  build/signoff/top_full``: SIGNOFF OPEN, 28 checks passed, size open
+  (1.1104e+05 cells against 57,000, on the pending list), in 1 h 48 min.
+  Slack 36 of 36: setup +1.03 ps at SS (``cfg_data[11]`` to
+  ``u_cfg_decoder/clear_ok``), +94.8 ps at TT and +146.2 ps at FF; hold in
+  the functional mode +6.4 ps at SS, +10.8 ps at TT and +1.06 ps at FF
+  (``g_ring[5]``'s slot tag to ``u_fft_input/pair_bus[132]``), in shift
+  mode +4.3 ps at SS and +2.4 ps at TT (``scan_en`` to FFT stage 5's delay
+  line) and +1.06 ps at FF. Electrical 13 of 13 (slew 0.2974 ns at SS at
+  ``g_ring[7].u_ring/place37119/A``), clocks 10 of 10 (clock slew 49.2 ps,
+  port skew 29.6 ps at SS against 40.7 ps), IR drop 1.58% on VDD and
+  1.74% on VSS at the phase table's macro, power 307.9 mW at TT (237.5 mW
+  of SRAMs, 29.5 mW of clock), routing 0 violations and 1,356,198 um of
+  wire, DRC on 607 of 3,034 windows, LVS, equivalence, gate simulation,
+  mutants (28 of 30, 19 of 20 in control, the survivors of the pending
+  list), coverage (99.42% and 99.01%) and the bench (21 of 21, 40.45 s of
+  runs) pass. The record wrote 14 figures to runs/signoff.csv, among them
+  24,518 um2 of cells and 135,411 timed endpoints.
+- ``make NUM_CORES=2 checks-ofe_antenna`` and ``make NUM_CORES=4
+  checks-rtl``: every check passed.
+- ``make NUM_CORES=4 handoff``: ``make views-ofe_top`` wrote
+  ``ofe_top.lef`` and the slow, fast and typical Liberty views, one corner
+  a session (281 s), and both levels' functional and shift-mode SDC
+  followed (211 s).
+- ``make NUM_CORES=8 checks-ofe_top`` on the sign-off run: scan shift of
+  24 chains (53,095 flops), Gray buses (56.6 ps of skew and 271.5 ps of
+  delay at most at SS, 25.6 and 134.4 ps at FF), SLVT share (10.8%) and
+  channels (6.02 um) pass; flat timing fails at both corners.
+
+Flat timing at SS reads setup -14.6 ps (TNS -50.3 ps) on 6 endpoints, all
+port paths: ``cfg_data`` to the decoder's ``clear_ok`` (-14.6 ps),
+``commit_taken``, ``layout_ok``, ``commit_ok`` and ``word[23]``, and
+``out_ready`` to ``u_out_fifo/select`` (-6.6 ps). Their budgets refer to
+the register nearest the mean clock arrival, which the flat session takes
+among the partitions' registers too. Hold at SS is +6.4 ps. At FF hold
+reads -4.7 ps on 43 endpoints; of the 40 printed, 34 run from the top's
+feed registers ``g_feed[6]`` and ``g_feed[7]`` into the schedulers of
+partitions 6 and 7 (-4.7 to -0.3 ps), one from ``u_reset_ctrl`` to
+partition 7's elastic buffer, and 5 are port paths (``cfg_data[17]`` to
+``commit_ok``, -3.0 ps; ``out_ready`` to ``u_out_fifo/staged[0]``). The
+worst, ``g_feed[7].u_to_partition/q[65]`` to
+``u_antenna7/u_scheduler/cp_last_normal[1][5]``, read with
+``report_checks -format full_clock_expanded`` in the same flat session::
+
+  launch clock at the register      433.5 ps
+  data at the partition's D pin     526.1 ps
+  capture clock at the partition's pin  386.0 ps (clkbal_4715, BUFx2, 23.2 ps of slew)
+  capture clock at the register     522.1 ps (136.1 ps inside the partition)
+  uncertainty 8.0, CRPR -4.3, library hold 4.9 ps: required 530.8 ps
+
+The fast view is characterized with a sharp edge at ``core_clk``, and the
+flat session gives the pin 23.2 ps of slew, which delays the partition's
+tree; that this is the whole difference from sign-off with the views,
+which met hold there, was not measured. The core_clk tree reads 741.3 to
+892.7 ps at SS (skew 151.4 ps, latest FFT stage 5's delay line) and 429.9
+to 608.5 ps at FF (skew 178.6 ps, latest ``u_fft_input/pair_bus[174]``),
+against 600 and 100 ps. Lane clocks (at most 168.3 ps, skew 5.8 ps at
+SS) and the path-delay bounds pass.
+

@@ -671,15 +671,15 @@ typical-only views, so every top-level figure is an estimate.
      - 0 router violations (ECO route)
      - not recorded
    * - final-12
-     - d70221e's RTL, scripts of this commit
+     - d70221e's RTL, scripts of commit 373ad3d (8204b35 changes comments only)
      - ofe_top
-     - make NUM_CORES=12 views-ofe_antenna and route-ofe_top at b4c785a on a new machine's empty build (partition eco-4 again, SIGNOFF PASS, 27 checks; top synthesis to route as final-11, figure for figure), make eco-ofe_top (the same 376 swaps and insertion as final-11) and make touch-ofe_top: the insertion's result extracted as the final stage does reads setup -10.6 ps at SS (3 decoder endpoints) and hold -12.8 ps at FF (pair_bus[132]), 12 endpoints more than 5 ps worse than the insertion step's estimates; 21 threshold-voltage swaps leave setup +0.2 ps at SS and hold +1.1 ps at FF (shift mode +3.97 ps at SS, +1.06 ps at FF); signoff run --only slack -j 6 on the routed database: PASS, 36 of 36 items; make NUM_CORES=8 final-ofe_top to GDS (routed report setup +0.5 ps, hold +1.1 ps); signoff run --only routing,record --record: routing PASS, wire length 1.3562e+06 um recorded; the rest of the whole sign-off not run
-     - +1.0 (sign-off slack check)
-     - not read
-     - +1.06 (sign-off slack check, both modes)
+     - make NUM_CORES=12 views-ofe_antenna and route-ofe_top at b4c785a on a new machine's empty build (partition eco-4 again, SIGNOFF PASS, 27 checks; top synthesis to route as final-11, figure for figure), make eco-ofe_top (the same 376 swaps and insertion as final-11), make touch-ofe_top (21 threshold-voltage swaps) and make final-ofe_top to GDS; whole sign-off (signoff run signoff/ofe_top.toml -j 8 --record at 373ad3d): SIGNOFF OPEN, 28 checks passed, size open; make checks-ofe_top: scan shift, Gray buses, SLVT share and channels pass, flat timing fails (setup -14.6 ps at SS, hold -4.7 ps at FF, core_clk tree 892.7 ps and 151.4 ps of skew at SS); make views-ofe_top and make handoff wrote every view
+     - +1.03 (sign-off)
+     - 0 (sign-off)
+     - +1.06 (sign-off, both modes)
      - 0 (global route)
-     - 0 router violations (ECO route)
-     - not recorded
+     - 0 (sign-off drc and routing passed)
+     - 24,518 (sign-off)
 
 Records of the runs that decided something are in the .rst files beside
 this table.

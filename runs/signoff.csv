@@ -14,16 +14,16 @@ ofe_antenna,synth_cells,19746
 ofe_antenna,timed_endpoints,19248
 ofe_antenna,wire_length_um,74914.9
 ofe_top,bench_symbol_cycles,32768
-ofe_top,cell_area_um2,24165.3
+ofe_top,cell_area_um2,24518.1
 ofe_top,core_area_um2,295528
 ofe_top,die_area_um2,300615
 ofe_top,excepted_endpoints,60
 ofe_top,exceptions,9
-ofe_top,hold_slack_ns,-0.011848
+ofe_top,hold_slack_ns,0.001058
 ofe_top,max_delays_ns,0.8
 ofe_top,period_ns,0.8138
-ofe_top,power_mw,305.764
-ofe_top,setup_slack_ns,-0.002058
-ofe_top,synth_cells,117255
-ofe_top,timed_endpoints,135076
+ofe_top,power_mw,307.875
+ofe_top,setup_slack_ns,0.001028
+ofe_top,synth_cells,117974
+ofe_top,timed_endpoints,135411
 ofe_top,wire_length_um,1.3562e+06

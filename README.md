@@ -16,9 +16,9 @@ placement, with the partitions along the south edge, the ring macros behind
 them and the FFT macros in the north band, is in
 [runs/ofe_top_placed.png](runs/ofe_top_placed.png) (run place-15, on the
 current RTL), and after detailed routing in
-[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run route-10, the
-current RTL before its ECO stage, drawn by the script of `make
-image-routed-ofe_top` from the routed database).
+[runs/ofe_top_routed.png](runs/ofe_top_routed.png) (run final-12, the
+current RTL, drawn by the script of `make image-routed-ofe_top` from its
+final database).
 
 ## State
 
@@ -63,75 +63,89 @@ check's survivors there are listed in tb/pending. Its views
 (`ofe_antenna.lef`, `ofe_antenna_slow.lib`, `_fast.lib`, `_typ.lib`) are
 written by `make views-ofe_antenna`.
 
-**Top.** No top layout of this RTL is signed off, so none of the four
-mends is in a signed-off top, and the faults stay open at the top.
+**Top.** `make signoff` builds the top as final-12, which carries the four
+mends. Its whole sign-off (`signoff run signoff/ofe_top.toml -j 8
+--record` at commit 373ad3d, 1 h 48 min, figures in runs/signoff.csv)
+reads SIGNOFF OPEN with 28 checks passed and one open item, the top's cell
+count (1.1104e+05 against 57,000), which stands in the pending list. No
+top layout reads SIGNOFF PASS, so the top is not signed off, and the four
+faults are mended in a top layout that passes every sign-off check but
+size.
 
-`make signoff` builds the top as final-12. Placement, clock stage and
-route are place-15, cts-11 and route-10, repeated figure for figure in
-rebuilds at commits 476e74c and b4c785a: placement setup -65.9 ps (TNS
--0.83 ns) and hold -18.1 ps at SS with ideal clocks; the tree balanced to
-831.1 ps with setup -36.7 ps and hold +10.7 ps after the clock stage; the
-route without global-route overflow and clean in detail after five passes
-(41,414, 5,228, 3,804, 114 and 0 router markers) in 1 h 38 min on 12
-threads. The ECO stage on the routed database reads setup -104.9 ps at SS
-and hold -59.9 ps at FF, and its 376 threshold-voltage swaps leave setup
-+5.2 ps at SS and hold -41.6 ps at FF on 23 endpoints. Its insertion step
-makes 4 driver clones, sizes one cell and adds 83 delay cells for hold and
-14 at 11 groups of scan enable pins, and routes them incrementally (clean
-after one DRT-1231 retry); its own timing, with lumped estimates for the
-nets that it makes and the lost wire delay carried in its new cells,
-reads setup +5.2 ps at SS and hold +3.0 ps at FF.
+final-12's placement, clock stage and route are place-15, cts-11 and
+route-10: placement setup -65.9 ps (TNS -0.83 ns) and hold -18.1 ps at SS
+with ideal clocks; the tree balanced to 831.1 ps with setup -36.7 ps and
+hold +10.7 ps after the clock stage; the route without global-route
+overflow and clean in detail after five passes (41,414, 5,228, 3,804, 114
+and 0 router markers) in 1 h 38 min on 12 threads. The ECO stage on the
+routed database reads setup -104.9 ps at SS and hold -59.9 ps at FF, and
+its 376 threshold-voltage swaps leave setup +5.2 ps at SS and hold
+-41.6 ps at FF on 23 endpoints. Its insertion step makes 4 driver clones,
+sizes one cell and adds 83 delay cells for hold and 14 at 11 groups of
+scan enable pins, and routes them incrementally (clean after one DRT-1231
+retry). The touch-up stage (`make touch-ofe_top`,
+`flow/scripts/top_eco_touch.tcl`) extracts that result as the final stage
+does, where it reads setup -10.6 ps at SS on 3 of the decoder's port
+paths and hold -12.8 ps at FF (`u_fft_input/pair_bus[132]`), and its 21
+threshold-voltage swaps, each kept only where the design's shortfall under
+the margins falls and the paths through a sped-up cell keep each corner's
+shift-mode hold offset, leave setup +0.2 ps at SS and hold +1.1 ps at FF
+in its own timing (runs/ofe_top_current_rtl.rst).
 
-The touch-up stage (`make touch-ofe_top`, `flow/scripts/top_eco_touch.tcl`)
-then extracts the inserted and routed database as the final stage does.
-There it reads setup -10.6 ps at SS on 3 endpoints (`u_cfg_decoder`'s
-`layout_ok`, `commit_taken` and `clear_ok` from `cfg_data`) and hold
--12.8 ps at FF (`u_fft_input/pair_bus[132]`, whose delay cell carried
-15.7 ps of its input net's old wire delay): of 5,573 endpoints that either
-side puts within 30 ps of failing, 12 read more than 5 ps worse than the
-insertion step's estimate, the worst these four by 15.2 to 16.6 ps
-(runs/ofe_top_current_rtl.rst). Its 21 threshold-voltage swaps, each kept
-only where the design's shortfall under the margins falls and the hold of
-the paths through a sped-up cell keeps each corner's shift-mode offset,
-leave setup +0.2 ps at SS and hold +1.1 ps at FF in its own timing, and
-+3.97 ps at SS and +1.06 ps at FF for the shift mode's least hold. Sign-off's
-slack check on final-12's routed database (`signoff run --only slack` with
-`-D results`, as the final stage adds no fill) passes, 36 of 36 items: setup +1.0 ps at SS and hold +1.06 ps at FF, the
-least over both modes and every corner (paths through the fake SRAMs are
-estimates, their views being typical only). The final stage then wrote
-final-12's GDS, and the flow's routed report reads setup +0.5 ps at SS
-(`clear_ok`) and hold +1.1 ps at FF (`pair_bus[132]`).
+Sign-off on final-12 (paths through the fake SRAMs, power and IR drop are
+estimates, the SRAM views being typical only):
 
-Sign-off's routing check on final-12 (`signoff run --only
-routing,record --record`) passes and reads a wire length of
-1.3562e+06 um, as final-11 (the touch-up keeps every wire), which is now
-recorded in runs/signoff.csv in place of final-9's 1.3169e+06 um. The rest
-of the whole sign-off, flat timing of both levels, `make views-ofe_top`
-and `make handoff` have not run on final-12.
+- slack, 36 of 36 items: setup +1.03 ps at SS (`cfg_data[11]` to
+  `u_cfg_decoder/clear_ok`), hold +1.06 ps at FF in both modes
+  (`u_fft_input/pair_bus[132]`), +6.4 ps at SS and +10.8 ps at TT in the
+  functional mode, and +4.3 ps at SS in shift mode (`scan_en` to FFT
+  stage 5's delay line);
+- electrical: slew 0.2974 ns at SS at most (limit 0.32 ns), capacitance
+  and port buffers met; clocks: clock slew 49.2 ps at TT (limit 60 ps),
+  port registers within 29.6 ps of the mean arrival (limit 40.7 ps);
+- static IR drop 1.58% on VDD and 1.74% on VSS (limit 2.5%), both at the
+  phase table's macro; power 307.9 mW at TT on the workload run, 237.5 mW
+  of it the SRAMs' figures;
+- routing clean (0 violations, 1.3562e+06 um of wire), DRC (on 607 of
+  3,034 windows, as the command samples them), LVS (metal traced to the
+  cells' pins; the kit has no LVS deck), equivalence, grid, crossings,
+  macros and the rest pass;
+- the bench, 21 of 21 items, with its nine runs in 40.45 s (budget 40 s);
+  mutants 28 of 30 caught and 19 of 20 in control; coverage 99.42% of
+  lines and 99.01% of branches.
+
+`make checks-ofe_top` on that run: scan shift through all 24 chains
+(53,095 flops through the partitions), the Gray buses (skew 56.6 ps and
+delay 271.5 ps at most at SS), the SLVT share (10.8%) and the channels
+(6.02 um) pass; flat timing of both levels fails, and stands in the
+pending list with final-12's figures: setup -14.6 ps at SS on 6 port
+paths, whose budgets refer to a register that the flat session chooses
+among the partitions' registers too; hold -4.7 ps at FF on 43 endpoints,
+34 of the 40 printed from the top's feed registers into the schedulers of
+partitions 6 and 7, whose capture clock reaches the partition's pin with
+23.2 ps of slew where the fast view is characterized with a sharp edge;
+and the core_clk tree, 741.3 to 892.7 ps at SS (skew 151.4 ps) and 429.9
+to 608.5 ps at FF (skew 178.6 ps) against 600 and 100 ps. `make
+checks-ofe_antenna` and `make checks-rtl` pass on this build.
+
+A whole `make signoff` from a clean checkout takes about 8 h 40 min here
+and was not run in one piece; its parts ran on this machine's build of
+commit 373ad3d (the partition's stages, its sign-off and checks, the top's
+stages, sign-off and checks). Commit 8204b35 changes only comment lines of
+the ECO and touch-up scripts.
 
 Top synthesis maps the configuration decoder's six decode cones from
 `cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
 the netlist is rewritten), which takes their depth at SS from up to
 218.5 ps to at most 126.0 ps.
 
-The last top layout with a whole sign-off run is final-9 (commit 39992fa, RTL frozen at
-e7e9a2a, before all four mends; runs/ofe_top_eco.rst). Its whole sign-off
-run at commit b7664d2 read SIGNOFF OPEN with 28 checks passed and size the
-one open item (110,410 cells against 57,000): setup +2.8 ps at SS, hold
-+5.1 ps at SS, +6.5 ps at TT and +1.8 ps at FF in both modes, DRC, LVS,
-equivalence, IR drop (1.57% on VDD, 1.90% on VSS), electrical and clocks
-among the passes. `make checks-ofe_top` on it passed scan shift through all
-24 chains (53,020 flops), the Gray buses, the SLVT share (11.4%) and the
-channels (6.02 um); flat timing of both levels failed on setup (-20.3 ps at
-SS on 20 endpoints) and on the core_clk tree (runs/ofe_top_flat_9.rst).
-
-**Hand-off views.** The partition's LEF and Liberty per corner exist for
-this RTL (`make views-ofe_antenna`). The top's LEF (`ofe_top.lef`), its
-Liberty per corner (`ofe_top_slow.lib`, `_fast.lib`, `_typ.lib`) and the
-hand-off SDC of both levels in both modes (`<level>.func.sdc`,
-`<level>.shift.sdc`) are written by `make views-ofe_top` and `make
-handoff` on the built top; no top layout of this RTL that passes sign-off
-stands for them, so they are open.
+**Hand-off views.** Both levels' views exist for the current layouts,
+eco-4 and final-12: the partition's LEF and Liberty per corner (`make
+views-ofe_antenna`), the top's LEF (`ofe_top.lef`) and Liberty per corner
+(`ofe_top_slow.lib`, `_fast.lib`, `_typ.lib`, `make views-ofe_top`), and
+the hand-off SDC of both levels in both modes (`<level>.func.sdc`,
+`<level>.shift.sdc`, `make handoff`), written on final-12 at commit
+373ad3d. They are build results and are not committed.
 
 Scripts that the current layouts no longer use stay in `flow/retired/`,
 outside the build and CI: `eco_port_swap.tcl`, the partition's port-buffer
@@ -148,46 +162,44 @@ takes six more rows: the floorplan check holds both levels to 735.0 x
 
 Run names are those of [runs/runs.rst](runs/runs.rst), which gives the
 commit of each. The partition rows are of eco-4, on the current RTL. Top
-rows name their run: place-15, cts-11, route-10, final-11 and final-12
-are of the current RTL (final-12 is what `make signoff` builds; its
-sign-off slack check passes, and the rest of its sign-off has not run);
-rows of final-9 are of the RTL
-frozen at e7e9a2a, before the alignment mends, the last top layout that
-was run through the whole sign-off. Top-level timing rests on the fake SRAMs' typical-only views
-and is an estimate.
+rows name their run: place-15, cts-11, route-10 and final-12 are of the
+current RTL, and final-12 is what `make signoff` builds; its whole
+sign-off ran at commit 373ad3d, and `make checks-ofe_top` on it. Top-level
+timing, power and IR drop rest on the fake SRAMs' typical-only views and
+are estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight 4,096-point symbols | at most 32,800 core cycles | 32,768 | bench at d5fb7ec | met |
-| Bench on RTL | every run passes | 21 of 21 items | sign-off function checks at d70221e | met |
-| Bench run time | under 40 s in Verilator | 68 s of runs (bench item 104 s) at d70221e beside the partition's flow on 12 threads; 75 s (bench item 52 s) at 05f68b5 beside place and route; 45 s in all (whole sign-off run at b7664d2 on final-9, beside synthesis trials), 42 s (sign-off run on final-9, beside the project's checks), 48 s (second sign-off run on final-8), 54 s (first sign-off run on final-8, beside a placement run), 42.9 s (sign-off on final-7), 42.8 s (sign-off on final-6), 49 s in a bench-only run on an idle machine; 37.2 s (sign-off on final-4) | sign-off bench runs at d70221e and 05f68b5, sign-off runs on final-9 | open: 68 s in the last run |
-| Mutants | 26 of 30, 14 of 20 in control | top: 28 of 30 caught, 19 of 20 in control (1 equivalent); partition (mutants in antenna 0): 26 of 30 and 18 of 20 (limits 85% and 70%); all items pass | sign-off mutant check at d70221e (top), partition sign-off run on eco-4 rebuilt at 476e74c | met, survivors listed in tb/pending |
-| Coverage | 90% of lines and branches | 99.42% of lines, 99.01% of branches | sign-off coverage check at d70221e | met |
+| Bench on RTL | every run passes | 21 of 21 items | whole sign-off run on final-12 | met |
+| Bench run time | under 40 s in Verilator | 40.45 s for the nine runs in final-12's whole sign-off run (8 threads, beside the project's checks); 68 s in the sign-off function run at d70221e beside the partition's flow on 12 threads | whole sign-off run on final-12 | open: 0.45 s over in the last run, more on a loaded machine |
+| Mutants | 26 of 30, 14 of 20 in control | top: 28 of 30 caught, 19 of 20 in control (1 equivalent); partition (mutants in antenna 0): 26 of 30 and 18 of 20 (limits 85% and 70%); all items pass | whole sign-off run on final-12 (top), partition sign-off run on eco-4 rebuilt at 476e74c | met, survivors listed in tb/pending |
+| Coverage | 90% of lines and branches | 99.42% of lines, 99.01% of branches | whole sign-off run on final-12 | met |
 | Alignment after a missed frame start, `DESKEW_DEPTH` 16 and 48 | an antenna within the tolerance is taken again, one beyond it is left out without harm to the others | 41 of 41 runs pass, no listed miss; on 06defb9's RTL 6 of the late rejoin and late lanes runs fail (`late_lanes_seed3`, `late_rejoin_wide_beyond`, `late_rejoin_wide_pair`, both depths) | alignment bench at d70221e | met on RTL |
 | Partition size (planned 24,000) | locked ceiling 48,000 | 19,746 cells at synthesis (19,658 on eco-3, 19,134 before the alignment changes) | eco-4 | met |
-| Top size (planned 38,000) | at most 57,000 cells | 1.1104e+05 cells at synthesis of the current RTL (place-15 and place-14), 110,410 on final-9, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | signoff run --only size on place-15's synthesis, sign-off on final-9 | open, in tb/pending |
+| Top size (planned 38,000) | at most 57,000 cells | 1.1104e+05 cells at synthesis of the current RTL, buffers and ties aside; synthesis trials size-1 to size-6 from 93,473 to 135,180, none taken in (runs/ofe_top_size.rst) | whole sign-off run on final-12 | open, in tb/pending |
 | Partition setup, routed, SS, 5% OCV, both modes | 0 ps | +15.4 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Partition hold, routed, every corner, both modes | 0 ps | +6.3 ps (sign-off, again in this machine's rebuild) | eco-4 | met |
 | Top setup at placement, SS, 5% OCV | -41 ps (5% of the period) | -65.9 ps, TNS -0.83 ns (3 endpoints under -41 ps); place-14: -24.4 ps, TNS -0.07 ns | place-15, place-14 | open on place-15 |
 | Top after the clock tree, current RTL | setup and hold met | setup -36.7 ps (TNS -0.14 ns), hold +10.7 ps, placement parasitics; balance target 831.1 ps (cts-10: setup -25.8 ps, hold -21.5 ps, 814.9 ps) | cts-11 | open until routed |
-| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -41.6 ps at FF (23 endpoints); after its insertion step: setup -10.6 ps at SS, hold -12.8 ps at FF (its own estimate +5.2 and +3.0 ps); final-12 after the touch-up's 21 swaps: setup +0.5 ps at SS, hold +1.1 ps at FF (routed report) | route-10, final-12 | met |
-| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | current RTL: final-12, sign-off's slack check PASS, 36 of 36 items: setup +1.0 ps at SS (`u_cfg_decoder/clear_ok`), hold +1.06 ps (`u_fft_input/pair_bus[132]` at FF), both modes; final-11 (before the touch-up): setup -9.8 ps at SS, hold -12.8 ps at FF; paths through the fake SRAMs are estimates | final-12 (signoff run --only slack on its routed database), final-11 (make signoff from a clean checkout of 38da9c7) | met on final-12 (slack check alone) |
-| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | final-9: setup -20.3 ps at SS (TNS -215.6 ps, 20 endpoints: 12 port paths whose reference register lies 24.3 ps later in the flat session, 8 ring clock gate enables from partition outputs), hold +5.1 ps at SS and +1.8 ps at FF; partition outputs about 18 ps later than in the views (runs/ofe_top_views_slew.rst, runs/ofe_top_flat_9.rst); final-8: setup -25.4 ps (21 endpoints), hold +1.5 ps at FF; final-7: setup -25.4 ps, hold -12.9 ps at FF | final-9 | open, in tb/pending |
-| Clock slew | 60 ps | 49.9 ps at TT (final-8 alike; final-7: 73.2 ps on 12 pins) | final-9 | met |
-| Slew, capacitance, port buffers | within the Liberty limits | slew 0.3105 ns at SS and 0.2479 ns at FF at most against 0.32 ns; capacitance and port buffers met (final-7: 9 pins of one net at FF up to 0.3247 ns) | final-9 (as final-8) | met |
+| Top routed on the current RTL, flow's extraction, SS, TT and FF | setup and hold met | route-10: routed clean (0 router markers after five passes); setup -104.9 ps at SS (39 endpoints), hold -31.1 / -27.9 / -59.9 ps at SS / TT / FF; after the ECO stage's 376 swaps: setup +5.2 ps at SS, hold -41.6 ps at FF (23 endpoints); after its insertion step: setup -10.6 ps at SS, hold -12.8 ps at FF; after the touch-up's 21 swaps: setup +0.5 ps at SS, hold +1.1 ps at FF (routed report) | route-10, final-12 | met |
+| Top routed, extracted, SS, TT and FF, 5% OCV | setup and hold met | slack check PASS, 36 of 36 items: setup +1.03 ps at SS (`cfg_data[11]` to `u_cfg_decoder/clear_ok`), hold +1.06 ps at FF in both modes (`u_fft_input/pair_bus[132]`), shift-mode hold +4.3 ps at SS; paths through the fake SRAMs are estimates | final-12 (whole sign-off) | met |
+| Flat timing of both levels (sta, both netlists and SPEF, nets across the partitions' pins joined) | setup and hold met | setup -14.6 ps at SS (TNS -50.3 ps, 6 port paths whose budgets refer to a register that the flat session chooses among the partitions' registers too); hold +6.4 ps at SS and -4.7 ps at FF on 43 endpoints (34 of the 40 printed from the top's feed registers into the schedulers of partitions 6 and 7, whose capture clock has 23.2 ps of slew at the pin where the fast view is characterized with a sharp edge; 5 port paths); lane clocks and path-delay bounds pass | final-12 (make checks-ofe_top) | open, in tb/pending |
+| Clock slew | 60 ps | 49.2 ps at TT | final-12 (sign-off) | met |
+| Slew, capacitance, port buffers | within the Liberty limits | slew 0.2974 ns at SS and 0.2554 ns at FF at most against 0.32 ns; capacitance 14.69 fF at most against 23.04 fF; every port buffered | final-12 (sign-off) | met |
 | Partition utilization | 58% | 56.8% routed (own check) | eco-4 | met |
-| SLVT share | at most 28% of cells | 18.2% partition (eco-4), 11.4% top (own check; 11.3% in the ECO stage's count) | eco-4, final-9 | met |
-| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 674.7 to 815.4 ps (skew 140.7 ps) at SS and 403.4 to 510.5 ps (skew 107.1 ps) at FF; balanced to the FFT's widest gated groups, partitions padded by 188 to 380 ps (runs/ofe_top_flat_9.rst) | final-9 (as final-6 to final-8) | open, in tb/pending |
+| SLVT share | at most 28% of cells | 18.2% partition (eco-4), 10.8% top (own check) | eco-4, final-12 | met |
+| core_clk tree | 100 ps skew, 600 ps insertion, partitions included | flat, extracted: 741.3 to 892.7 ps (skew 151.4 ps) at SS and 429.9 to 608.5 ps (skew 178.6 ps) at FF; on final-9 found balanced to the FFT's widest gated groups, with the partitions padded by 188 to 380 ps (runs/ofe_top_flat_9.rst) | final-12 (make checks-ofe_top) | open, in tb/pending |
 | core_clk tree inside the partition | part of the above | 214.0 to 255.1 ps, skew 41.1 ps (SS, routed) | eco-4 | part of the above |
-| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 164.5 ps, skew 7.1 ps (SS); at most 94.2 ps, skew 5.0 ps (FF) | final-9 | met |
-| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 46.2 ps skew and 250.2 ps delay at most at SS, 25.2 ps and 126.3 ps at FF | final-9 | met |
+| Lane clock trees | 80 ps skew, 600 ps insertion | flat, extracted, nets across the partitions' pins joined: at most 168.3 ps, skew 5.8 ps (SS); at most 96.1 ps, skew 4.6 ps (FF) | final-12 (make checks-ofe_top) | met |
+| Gray buses, SS and FF | 300 ps skew, 800 ps to first synchronizer | all 16 buses, flat: 56.6 ps skew and 271.5 ps delay at most at SS, 25.6 ps and 134.4 ps at FF | final-12 (make checks-ofe_top) | met |
 | Crossing latency | at most 6 core cycles | 3 core cycles (RTL simulation) | crossing_latency.sh | met on RTL |
-| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.57% on VDD (11.0 mV, at the phase table macro) and 1.90% on VSS (13.3 mV, at a clock buffer of the FFT input); final-3: 3.37% and 3.65% at the phase table | eco-4 (partition), final-9 (also final-6 to final-8) | met |
-| DRC, LVS | clean | drc and lvs passed at both levels | partition sign-off on eco-4, make signoff-ofe_top at 39992fa (final-9) | met |
-| Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,020 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top at 39992fa (final-9) | met |
-| Channels between partitions | at most 10 um | 6.02 um | final-9 | met |
-| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c and again at b4c785a (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top on the current RTL: final-12's slack check passes, its routing check passes and its wire length (1.3562e+06 um) is recorded; the rest of its whole sign-off has not run; final-11 failed on slack and record; final-9: SIGNOFF OPEN with 28 checks passed and size open in the whole run at b7664d2 | partition sign-off runs on eco-4, signoff run --only slack on final-12, make signoff from a clean checkout of 38da9c7 (final-11), top sign-off at b7664d2 (final-9) | partition met, top open (no whole sign-off of the current RTL's top; size) |
-| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | partition LEF and Liberty written (`make views-ofe_antenna`); the top's LEF and Liberty and both levels' hand-off SDC are written by `make views-ofe_top` and `make handoff`, on no top layout of the current RTL that passes sign-off | eco-4 | open |
+| Static IR drop | 0.5% partition, 2.5% top | partition passes; top 1.58% on VDD (11.0 mV) and 1.74% on VSS (12.2 mV), both at the phase table's macro; estimates | eco-4 (partition), final-12 (sign-off) | met |
+| DRC, LVS | clean | drc and lvs passed at both levels (the top's DRC on 607 of 3,034 windows, as the command samples them) | partition sign-off on eco-4, whole sign-off on final-12 | met |
+| Scan shift through every chain | every bit arrives | partition 2 chains, 3,785 flops; top 24 chains, 53,095 flops through the partitions | make checks-ofe_antenna on eco-4, make checks-ofe_top on final-12 | met |
+| Channels between partitions | at most 10 um | 6.02 um | final-12 | met |
+| Sign-off at every level | SIGNOFF PASS | partition: SIGNOFF PASS (27 checks, setup +15.4 ps, hold +6.3 ps) on eco-4 as rebuilt at 476e74c and again at b4c785a (`make NUM_CORES=3 signoff-ofe_antenna`), 26 checks in the recorded run on eco-4; top: SIGNOFF OPEN on final-12, 28 checks passed and size open | partition sign-off runs on eco-4, whole top sign-off on final-12 at 373ad3d | partition met, top open (size) |
+| Top hand-off views | LEF, Liberty per corner, functional and shift-mode SDC of both levels | all written: partition LEF and Liberty (`make views-ofe_antenna`) on eco-4; the top's LEF and Liberty (`make views-ofe_top`) and both levels' SDC (`make handoff`) on final-12 | eco-4, final-12 | met |
 
 ## Closed and open
 
@@ -201,37 +213,32 @@ of both levels with 44 macros behind wrappers and own SRAM models; the
 self-checking bench, bit-exact against the model; coverage and mutants in
 CI; constraints for both levels in the func and shift modes; the top's
 flow from synthesis to GDS on the partition's views, with the decoder's
-port cones mapped again after synthesis, a clock stage of its own, and an
-ECO stage on the routed database that swaps threshold voltages, clones
+port cones mapped again after synthesis, a clock stage of its own, an ECO
+stage on the routed database that swaps threshold voltages, clones
 drivers, moves input buffers, sizes cells and adds delay cells, with an
 incremental route, and a touch-up on its own extraction of the result
-that mends what reads under the margins there by threshold-voltage swaps
-(run to GDS on final-12 of the current RTL, whose sign-off slack check
-passes, and through the whole sign-off on final-9, of the RTL before the
-mends);
-the project's own checks of the partition, of the RTL (four-state reset
-simulation and crossing latency) and of the top.
+that mends what reads under the margins there by threshold-voltage swaps;
+final-12, the top of the current RTL, through the whole sign-off (every
+check passes but size) and the project's checks but flat timing; the
+top's LEF, Liberty per corner and both levels' hand-off SDC on final-12;
+the project's own checks of the partition and of the RTL (four-state reset
+simulation, the alignment bench and crossing latency).
 
-Open: the top of the current RTL, which carries the four alignment mends:
-final-12, which `make signoff` builds, passes sign-off's slack check
-(setup +1.0 ps, hold +1.06 ps) and its routing check, but the rest of
-its whole sign-off and flat timing of both levels have not run, so no layout of it is signed off, and the four alignment faults
-stay open at the top until one is; the top's LEF, its Liberty per corner and both
-levels' functional and shift-mode SDC (`make views-ofe_top`, `make
-handoff`), for which no layout of the current RTL stands now; the top's cell
-count (1.1104e+05 at synthesis against 57,000), which kept final-9's
-sign-off open and which no mapping or storage change tried reaches
-(runs/ofe_top_size.rst); the core_clk tree's insertion (815 ps flat at SS
-against 600 ps on final-9) and skew (141 ps at SS against 100 ps), which
-needs a rebuilt tree (runs/ofe_top_flat_9.rst); flat timing's setup
-(-20.3 ps at SS on final-9), partly from the partition views' sharp clock
-edge, which the slow view now replaces by the feed's 60 ps
-(runs/ofe_top_views_slew.rst); the bench's run time (68 s of runs in the
-last run against 40 s); the shortened 30 kHz subframe of the align run.
-The hand-off SDC of the functional mode that the flow writes
-(`6_final.sdc`) and the one that `make handoff` writes may name different
-reference registers of equal arrival. The pending list is
-[tb/pending](tb/pending).
+Open: the top's sign-off, SIGNOFF OPEN on final-12 with the top's cell
+count (1.1104e+05 at synthesis against 57,000) the one open item, which
+no mapping or storage change tried reaches (runs/ofe_top_size.rst), so
+no top layout is signed off; flat timing of both levels on final-12
+(setup -14.6 ps at SS on 6 port paths, hold -4.7 ps at FF on 43
+endpoints), partly from the partition views' sharp clock edge at FF
+(runs/ofe_top_views_slew.rst), and the core_clk tree's insertion (892.7 ps
+flat at SS against 600 ps) and skew (151.4 ps at SS, 178.6 ps at FF
+against 100 ps), which needs a rebuilt tree (runs/ofe_top_flat_9.rst);
+the bench's run time (40.45 s in the last run against 40 s); the
+shortened 30 kHz subframe of the align run. The sign-off margins are
+thin: setup +1.03 ps and hold +1.06 ps. The hand-off SDC of the
+functional mode that the flow writes (`6_final.sdc`) and the one that
+`make handoff` writes may name different reference registers of equal
+arrival. The pending list is [tb/pending](tb/pending).
 
 ## Tools
 
