@@ -426,3 +426,13 @@ to 608.5 ps at FF (skew 178.6 ps, latest ``u_fft_input/pair_bus[174]``),
 against 600 and 100 ps. Lane clocks (at most 168.3 ps, skew 5.8 ps at
 SS) and the path-delay bounds pass.
 
+Commit 8204b35 changes comment lines of ``top_eco_insert.tcl`` and
+``top_eco_touch.tcl`` only, which are inputs of the ECO and touch-up
+stages, so ``make NUM_CORES=12 final-ofe_top`` ran the ECO, touch-up and
+final stages again on route-10 (2 h 3 min, the insertion step's route
+again clean after one DRT-1231 retry). The touch-up's comparison and swap
+list came out byte for byte as before, and the final DEF (its header
+aside), netlist and SDC are identical to final-12's as signed off. ``make
+NUM_CORES=8 handoff`` then wrote the same LEF, Liberty views and
+partition SDC; the top's two SDC files differ only in the order of the
+SRAM derate lines.

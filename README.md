@@ -132,7 +132,10 @@ A whole `make signoff` from a clean checkout takes about 8 h 40 min here
 and was not run in one piece; its parts ran on this machine's build of
 commit 373ad3d (the partition's stages, its sign-off and checks, the top's
 stages, sign-off and checks). Commit 8204b35 changes only comment lines of
-the ECO and touch-up scripts.
+the ECO and touch-up scripts; with them `make NUM_CORES=12 final-ofe_top`
+ran the ECO, touch-up and final stages again on the same route (2 h 3 min)
+and wrote final-12 again, its DEF, netlist and SDC identical to those that
+were signed off, and `make handoff` wrote the same views.
 
 Top synthesis maps the configuration decoder's six decode cones from
 `cfg_data` again alone (`flow/scripts/remap_cone.tcl`, proven equal before
